@@ -8,8 +8,9 @@ CONFIG     := signoff/brisk_pkf.toml
 THREADS    ?= 8
 BUILD      := build
 
-.PHONY: all test cases model-test bench function mutants coverage lint \
-        synth floorplan pdn place grt image check floorplan-cases early signoff clean
+.PHONY: all test cases model-test function mutants coverage \
+        synth floorplan pdn place cts route-global route finish gds views final \
+        grt image check floorplan-cases early signoff clean
 
 all: place
 
@@ -27,12 +28,6 @@ model-test:
 # Function
 # ----------------------------------------------------------------------
 
-lint:
-	bash scripts/lint.sh
-
-bench:
-	bash scripts/run_bench.sh
-
 function:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_function
 
@@ -46,7 +41,8 @@ coverage:
 # Physical flow
 # ----------------------------------------------------------------------
 
-synth floorplan pdn place grt image check floorplan-cases:
+synth floorplan pdn place cts route-global route finish gds views final \
+grt image check floorplan-cases:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 
 early: place

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# Makefile: brisk_pkf flow from synthesis to placement
+# Makefile: brisk_pkf flow from synthesis to GDS and views
 # ----------------------------------------------------------------------
 
 ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -33,22 +33,32 @@ run_openroad = cd $(ROOT) && $(OPENROAD) -no_init -no_splash -exit $(FLOW)/scrip
                > $(BUILD)/logs/$(2).log 2>&1 || (tail -30 $(BUILD)/logs/$(2).log; exit 1)
 
 # Pictures and heat maps need the GUI, which runs without a display.
-run_gui = cd $(ROOT) && QT_QPA_PLATFORM=offscreen timeout 3600 $(OPENROAD) -no_init -no_splash -gui $(FLOW)/scripts/$(1).tcl \
+run_gui = cd $(ROOT) && QT_QPA_PLATFORM=offscreen timeout 7200 $(OPENROAD) -no_init -no_splash -gui $(FLOW)/scripts/$(1).tcl \
           > $(BUILD)/logs/$(2).log 2>&1 || (tail -30 $(BUILD)/logs/$(2).log; exit 1)
 
 # ======================================================================
 # Stages
 # ======================================================================
 
-.PHONY: all synth scan floorplan pdn place grt image check floorplan-cases ci flow-ci floorplan-check clean
+.PHONY: all synth scan floorplan pdn place cts route-global route finish gds views final \
+        grt image check floorplan-cases ci flow-ci floorplan-check clean
 
-all: place
+all: final
 
 synth:     $(BUILD)/1_synth.v
 scan:      $(BUILD)/1_scan.odb
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_1_cts.odb
+route-global: $(BUILD)/5_2_grt.odb
+route:     $(BUILD)/5_3_route.odb
+finish:    $(BUILD)/6_final.odb
+gds:       $(BUILD)/6_final.gds
+views:     $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).lib)
+final:     gds views
+
+CORNERS    := SS TT FF
 
 $(BUILD)/lib/.unpacked:
 	mkdir -p $(BUILD)/lib $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/images
@@ -74,20 +84,68 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_scan.odb $(FLOW)/scripts/floorplan.tcl $(FL
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(FLOW)/scripts/pdn.tcl $(SETTINGS)
 	$(call run_openroad,pdn,3_pdn)
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(FLOW)/scripts/place.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(FLOW)/scripts/place.tcl $(FLOW)/scripts/rules.tcl \
+                      $(FLOW)/scripts/checks.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,place,4_place)
+
+$(BUILD)/5_1_cts.odb: $(BUILD)/4_place.odb $(FLOW)/scripts/cts.tcl $(FLOW)/scripts/clock_balance.tcl \
+                     $(FLOW)/scripts/scan_chains.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+	$(call run_openroad,cts,5_1_cts)
+
+$(BUILD)/5_2_grt.odb: $(BUILD)/5_1_cts.odb $(FLOW)/scripts/global_route.tcl $(FLOW)/scripts/clock_layers.tcl \
+                      $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+	$(call run_openroad,global_route,5_2_grt)
+
+$(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt.odb $(FLOW)/scripts/detail_route.tcl $(SETTINGS)
+	$(call run_openroad,detail_route,5_3_route)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_route.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
+	$(call run_openroad,finish,6_final)
+
+$(BUILD)/6_final_%.lib: $(BUILD)/6_final.odb $(FLOW)/scripts/views.tcl
+	cd $(ROOT) && VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(FLOW)/scripts/views.tcl \
+	    > $(BUILD)/logs/6_views_$*.log 2>&1 || (tail -30 $(BUILD)/logs/6_views_$*.log; exit 1)
+
+# ======================================================================
+# GDS
+# ======================================================================
+
+# KLayout finds the LEF files relative to the DEF's folder, so the
+# technology file is generated there at run time. The SRAM views have
+# no layout, and their cells stay empty in the GDS.
+KLAYOUT     ?= klayout
+KIT         := $(FLOW_HOME)/platforms/asap7
+CELL_GDS    := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_64x64.lef
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	mkdir -p $(BUILD)/objects
+	cp $(KIT)/lef/asap7_tech_1x_201209.lef $(BUILD)/objects/klayout_tech.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	    --output $(BUILD)/objects/klayout.lyt --lef-files $(BUILD)/objects/klayout_tech.lef $(CELL_LEFS) \
+	    --reference-dir $(BUILD) > $(BUILD)/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=brisk_pkf -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/objects/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/6_gds.log 2>&1 || (tail -30 $(BUILD)/logs/6_gds.log; exit 1)
+	test -s $@
 
 # ======================================================================
 # Reports on the placed design
 # ======================================================================
 
-# These read the placed database as it stands and build it only when it
-# is missing; ci rebuilds it first.
-grt: | $(BUILD)/4_place.odb
-	$(call run_gui,grt,5_grt)
-	cat $(BUILD)/reports/grt_summary.txt
+# These read the placed database as it stands, and fail when there is
+# none; ci rebuilds it first.
+placed = test -f $(BUILD)/4_place.odb || (echo "no placed database in $(BUILD), run make place"; exit 1)
 
-image: | $(BUILD)/4_place.odb
+grt:
+	@$(placed)
+	$(call run_gui,grt,5_grt)
+	cat $(BUILD)/reports/$(or $(GRT_STAGE),4_place)/grt_summary.txt
+
+image:
+	@$(placed)
 	$(call run_gui,image,image)
 	test -s $(BUILD)/images/place.png
 
@@ -95,14 +153,16 @@ image: | $(BUILD)/4_place.odb
 # Floorplan check
 # ======================================================================
 
-check: | $(BUILD)/4_place.odb
+check:
+	@$(placed)
 	cd $(ROOT) && $(OPENROAD) -no_init -no_splash -exit $(FLOW)/scripts/check_floorplan.tcl
 
 # Each case breaks one item of the check, which must then fail on that
 # item and on no other.
 FLOORPLAN_CASES := $(wildcard $(ROOT)/tests/cases/floorplan_*.tcl)
 
-floorplan-cases: | $(BUILD)/4_place.odb
+floorplan-cases:
+	@$(placed)
 	@for case in $(FLOORPLAN_CASES); do \
 	    name=$$(basename $$case .tcl); \
 	    expected=$$(sed -n 's/^set expected_item *//p' $$case); \

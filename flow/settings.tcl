@@ -24,6 +24,7 @@ set macro_masters {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64}
 # corner, and the later stages load all three.
 set corners       {SS TT FF}
 set slow_corner   SS
+set fast_corner   FF
 
 # ======================================================================
 # Synthesis
@@ -108,8 +109,11 @@ set route_layers  {M2 M7}
 set supply_layers {M8 M9}
 
 # Global route capacity held back on every layer for the detailed router,
-# as the kit's own setting
-set grt_layer_adjustment 0.25
+# as the kit's own setting. The router's default of 50 congestion
+# iterations ran past an hour on the full netlist, so the congestion
+# picture uses fewer.
+set grt_layer_adjustment      0.25
+set grt_congestion_iterations 10
 
 # ======================================================================
 # Power grid
@@ -146,3 +150,37 @@ set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 set place_density  0.62
 set wire_rc_layer  M5
+
+# ======================================================================
+# Clock tree and timing repair
+# ======================================================================
+
+set core_scan_chains        15
+set port_buffer             BUFx2_ASAP7_75t_L
+set cts_root_buffer         BUFx12f_ASAP7_75t_L
+set cts_buffers             {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size        20
+set cts_cluster_diameter_um 40
+set legalize_displacement_um {70 70}
+
+# Branch balancing after the tree: delay cell, its delay at the slow
+# corner, the tolerance of a branch's mean latency and the passes
+set clock_delay_cell            BUFx4f_ASAP7_75t_L
+set clock_delay_step_ps         15
+set clock_balance_tolerance_ps  10
+set clock_balance_passes        3
+set macro_balance_passes        5
+
+set setup_margin_ps         5
+set hold_margin_ps          5
+set hold_buffer_percent     30
+set repair_max_passes       4
+
+# ======================================================================
+# Routing and finishing
+# ======================================================================
+
+set route_threads           10
+set route_end_iteration     40
+set clock_pin_access_um     1.0
+set filler_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

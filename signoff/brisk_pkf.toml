@@ -9,10 +9,15 @@ design  = "design.json"
 # Built views
 # ----------------------------------------------------------------------
 
+# The final stage by default; an earlier database may be judged with
+# -D final=5_1_cts while the layout is under way.
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/$final.odb"
+gds   = "build/flow/$final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
+source $flow_dir/scripts/checks.tcl
 
 # A case under tests/cases may change the settings or the loaded design
 # before the checks, to show that each item can fail.
@@ -25,16 +26,6 @@ proc verdict {item passed detail} {
     global failures
     puts [format "%s %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
     if {!$passed} { incr failures }
-}
-
-proc box_of {box} {
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-proc boxes_overlap {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    expr {min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)}
 }
 
 proc box_area {box} {
@@ -193,25 +184,10 @@ verdict pins [expr {$misplaced eq {} && $unplaced eq {}}] \
 # Macros
 # ======================================================================
 
-set grid [$tech getManufacturingGrid]
-set problems {}
-set macros [lmap inst [$block getInsts] { expr {[$inst isBlock] ? $inst : [continue]} }]
-foreach inst $macros {
-    set name [$inst getName]
-    set box  [box_of [$inst getBBox]]
-    lassign $box x0 y0 x1 y1
-    lassign [$inst getLocation] x y
-    if {[$inst getOrient] ni {R0 MY}} { lappend problems "$name [$inst getOrient]" }
-    if {$x % $grid || $y % $grid} { lappend problems "$name off grid" }
-    if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} { lappend problems "$name outside the core" }
-    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} { lappend problems "$name not placed" }
-    foreach other $macros {
-        if {[$other getName] <= $name} continue
-        if {[boxes_overlap $box [box_of [$other getBBox]]]} { lappend problems "$name overlaps [$other getName]" }
-    }
-}
-verdict macros [expr {$problems eq {} && [llength $macros] > 0}] \
-    [expr {$problems eq {} ? "[llength $macros] macros N or FN, on the grid, inside the core" : "[lrange $problems 0 3]"}]
+set macro_count [llength [lmap inst [$block getInsts] { expr {[$inst isBlock] ? $inst : [continue]} }]]
+set problems [macro_problems]
+verdict macros [expr {$problems eq {} && $macro_count > 0}] \
+    [expr {$problems eq {} ? "$macro_count macros N or FN, on the grid, inside the core" : "[lrange $problems 0 3]"}]
 
 # ======================================================================
 # Scan

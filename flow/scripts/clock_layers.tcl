@@ -8,8 +8,12 @@
 # nets between stacked gates. Leaf nets behind the last gate keep the
 # signal layers.
 
+proc liberty_cell {inst} {
+    lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0
+}
+
 proc clock_gate_cell {inst} {
-    set cell [get_lib_cells -quiet -of_objects [get_cells -quiet [$inst getName]]]
+    set cell [liberty_cell $inst]
     if {$cell eq ""} { return 0 }
     foreach pin [get_lib_pins -quiet -of_objects $cell] {
         if {[get_property $pin direction] eq "input" && [get_property $pin is_clock] &&
@@ -21,7 +25,7 @@ proc clock_gate_cell {inst} {
 }
 
 proc clock_repeater {inst} {
-    set cell [get_lib_cells -quiet -of_objects [get_cells -quiet [$inst getName]]]
+    set cell [liberty_cell $inst]
     expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
 }
 
@@ -76,8 +80,10 @@ proc apply_clock_trunk_layers {} {
     foreach net $trunk {
         $net setSigType CLOCK
         foreach iterm [$net getITerms] {
-            set pin [get_pins -quiet [$iterm getName]]
-            if {$pin ne "" && [get_property [get_lib_pins -quiet -of_objects $pin] is_register_clock] == 1} {
+            set cell [liberty_cell [$iterm getInst]]
+            if {$cell eq ""} continue
+            set pin [lindex [get_lib_pins -quiet [get_full_name $cell]/[[$iterm getMTerm] getName]] 0]
+            if {$pin ne "" && [get_property $pin is_register_clock]} {
                 lappend mixed $net
                 break
             }

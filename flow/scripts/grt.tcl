@@ -7,14 +7,26 @@ if {[catch {
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl
 source $flow_dir/scripts/channels.tcl
-open_stage 4_place
+source $flow_dir/scripts/clock_layers.tcl
+
+# The placed design by default, or the stage that GRT_STAGE names. After
+# the clock tree, the trunks keep to their own layers as in the flow.
+set stage [expr {[info exists ::env(GRT_STAGE)] ? $::env(GRT_STAGE) : "4_place"}]
+open_stage $stage
+set report_dir $report_dir/$stage
+file mkdir $report_dir
 
 lassign $route_layers route_low route_high
 set_routing_layers -signal $route_low-$route_high -clock $route_low-$route_high
+if {$stage ne "4_place"} {
+    read_mode_sdc func
+    apply_clock_trunk_layers
+}
 set_global_routing_layer_adjustment $route_low-$route_high $grt_layer_adjustment
 
 utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_report_file $report_dir/grt_congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations $grt_congestion_iterations \
+    -congestion_report_file $report_dir/grt_congestion.rpt
 set grt_output [utl::teeStringEnd]
 
 # ======================================================================
@@ -57,7 +69,7 @@ foreach channel [sram_channels] {
 }
 
 set summary [open $report_dir/grt_summary.txt w]
-regexp {Final congestion report:.*?Total[^\n]*} $grt_output table
+regexp {Final congestion report:.*?\nTotal[^\n]*} $grt_output table
 puts $summary $table
 puts $summary ""
 puts $summary [format "%-70s %8s %8s" "region (routing congestion, %)" mean worst]
@@ -78,7 +90,7 @@ save_image -area [um_box [list 0 0 [[[ord::get_db_block] getDieArea] xMax] [[[or
     -display_option {Layers/* false} \
     -display_option {Instances/StdCells/* false} \
     -display_option {{Heat Maps/Routing Congestion} true} \
-    $build_dir/images/grt_congestion.png
+    $build_dir/images/grt_congestion_$stage.png
 } message]} {
     puts "Error: $message"
     exit 1

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl
+source $flow_dir/scripts/checks.tcl
 open_stage 3_pdn
 
 set block [ord::get_db_block]
@@ -34,45 +35,6 @@ if {$setup_findings ne ""} {
 
 # Every SRAM is placed inside the core, N or FN, on the manufacturing
 # grid, and overlaps neither another SRAM nor the via keep-out.
-proc box_of {box} {
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-proc boxes_overlap {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    expr {min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)}
-}
-
-proc macro_problems {} {
-    set block  [ord::get_db_block]
-    set grid   [[ord::get_db_tech] getManufacturingGrid]
-    lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-    set macros [lmap inst [$block getInsts] { expr {[$inst isBlock] ? $inst : [continue]} }]
-    set blockages [lmap blockage [$block getBlockages] { box_of [$blockage getBBox] }]
-    set problems {}
-    foreach inst $macros {
-        set name [$inst getName]
-        set box  [box_of [$inst getBBox]]
-        lassign $box x0 y0 x1 y1
-        if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} { lappend problems "$name is not placed" }
-        if {[$inst getOrient] ni {R0 MY}} { lappend problems "$name has orientation [$inst getOrient]" }
-        lassign [$inst getLocation] x y
-        if {$x % $grid || $y % $grid} { lappend problems "$name is off the manufacturing grid" }
-        if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
-            lappend problems "$name leaves the core"
-        }
-        foreach other $macros {
-            if {[$other getName] <= $name} continue
-            if {[boxes_overlap $box [box_of [$other getBBox]]]} { lappend problems "$name overlaps [$other getName]" }
-        }
-        foreach blockage $blockages {
-            if {[boxes_overlap $box $blockage]} { lappend problems "$name overlaps a placement blockage" }
-        }
-    }
-    return $problems
-}
-
 set problems [macro_problems]
 if {[llength $problems] > 0} {
     error "illegal macro placement: [join $problems {; }]"
@@ -105,6 +67,8 @@ check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+save_stage 4_place
 
 # ======================================================================
 # Reports
@@ -140,7 +104,6 @@ puts $report [format "%-24s %12.1f um2" "core area" $core_area]
 puts $report [format "%-24s %12.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "%-24s %12.1f ps" "setup WNS at $slow_corner" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "%-24s %12.1f ps" "setup TNS at $slow_corner" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $report [format "%-24s %12d" "failing endpoints" [sta::endpoint_violation_count max]]
 close $report
 puts [exec cat $report_dir/place_summary.txt]
 
@@ -148,5 +111,3 @@ sta::redirect_file_begin $report_dir/place_timing.txt
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
-
-save_stage 4_place

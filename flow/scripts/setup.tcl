@@ -101,3 +101,24 @@ proc read_mode_sdc {mode} {
         error "$file: $warnings warnings while reading the constraints"
     }
 }
+
+# Worst setup and hold slack at each corner, total negative slack and the
+# instance count
+proc write_timing_summary {file corners} {
+    set report [open $file w]
+    foreach corner $corners {
+        foreach {check delay} {setup max hold min} {
+            sta::redirect_string_begin
+            report_checks -path_delay $delay -scenes $corner -format slack_only
+            set text [sta::redirect_string_end]
+            set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)\s*$} $text]
+            set values [lmap {line value} $slacks { set value }]
+            set worst [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}]
+            puts $report [format "%-28s %10s ps" "$check WNS at $corner" $worst]
+        }
+    }
+    puts $report [format "%-28s %10.1f ps" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $report [format "%-28s %10.1f ps" "hold TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    puts $report [format "%-28s %10d" "instances" [llength [[ord::get_db_block] getInsts]]]
+    close $report
+}

@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------
+# scan_chains.tcl: scan chains ordered by place and clock leaf
+# ----------------------------------------------------------------------
+
+# The clock stage stitches the chains once the tree stands. Each chain
+# passes the flops of one leaf net of the tree in a row, so that a shift
+# path crosses between leaves, and meets their skew, only once a group.
+
+# Clock port of a register clock pin, traced back through the tree's
+# buffers and the clock gates
+proc clock_port_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set next "NULL"
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            if {[[$input getMTerm] getName] in {A CLK}} { set next [$input getNet] }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Flops in bands a few rows high that run alternately east and west,
+# climbing or descending
+proc serpentine {flops band_height upward} {
+    set bands [dict create]
+    foreach flop $flops {
+        dict lappend bands [expr {[lindex $flop 1] / $band_height}] $flop
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {!$upward} { set keys [lreverse $keys] }
+    set order {}
+    set eastward 1
+    foreach key $keys {
+        set band [lsort -integer -index 0 [dict get $bands $key]]
+        if {!$eastward} { set band [lreverse $band] }
+        lappend order {*}$band
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+# One chain through a strip of flops {x y inst leaf}: the leaf groups
+# climb the strip's west half and come down its east half by their
+# centres, and each group is passed in a row.
+proc chain_order {flops band_height} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 3] $flop
+    }
+    set centres {}
+    dict for {leaf members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 0]
+            incr sum_y [lindex $member 1]
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+    }
+    set centres [lsort -integer -index 0 $centres]
+    set half [expr {[llength $centres] / 2}]
+    set leaves [concat [serpentine [lrange $centres 0 [expr {$half - 1}]] $band_height 1] \
+                       [serpentine [lrange $centres $half end] $band_height 0]]
+    set order {}
+    foreach centre $leaves {
+        lappend order {*}[serpentine [dict get $groups [lindex $centre 2]] [expr {$band_height / 4}] 1]
+    }
+    return $order
+}
+
+# A chain must not end on the first stage of a synchronizer, whose output
+# would then reach a port.
+proc first_sync_stage {inst} {
+    string match *capture_reg [$inst getName]
+}
+
+proc stitch_scan_chains {core_chains report_file} {
+    set block [ord::get_db_block]
+    set band_height [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+    # Flops by clock port, with their clock leaf net
+    set domain_flops [dict create clk {} pclk {}]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set port [clock_port_of $clock_pin]
+        if {![dict exists $domain_flops $port]} {
+            error "[$inst getName]: clock pin traced to '$port', not to clk or pclk"
+        }
+        lassign [$inst getLocation] x y
+        dict lappend domain_flops $port [list $x $y $inst [[$clock_pin getNet] getName]]
+    }
+
+    # Chains 0 to 14 in strips of equal count by x, chain 15 on pclk
+    set chains {}
+    set core_flops [lsort -integer -index 0 [dict get $domain_flops clk]]
+    set per_chain [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set strip [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+        lappend chains [chain_order $strip $band_height]
+    }
+    lappend chains [chain_order [dict get $domain_flops pclk] $band_height]
+
+    set report [open $report_file w]
+    puts $report [format "%-8s %-6s %8s %12s %14s" chain clock flops "leaf changes" "length (um)"]
+    set chain 0
+    foreach order $chains {
+        if {[llength $order] < 2} { error "scan chain $chain has [llength $order] flops" }
+        if {[first_sync_stage [lindex $order end 2]]} {
+            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        }
+
+        # Scan in
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        if {$scan_in eq "NULL"} { error "no port scan_in\[$chain\]" }
+        set previous [$scan_in getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $scan_in connect $previous
+        }
+
+        set length 0
+        set changes 0
+        lassign [lindex $order 0] last_x last_y last_inst last_leaf
+        foreach flop $order {
+            lassign $flop x y inst leaf
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set qn [$inst findITerm QN]
+            if {[$qn getNet] eq "NULL"} {
+                $qn connect [odb::dbNet_create $block "[$inst getName]_scan"]
+            }
+            set previous [$qn getNet]
+            incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            if {$leaf ne $last_leaf} { incr changes }
+            lassign [list $x $y $leaf] last_x last_y last_leaf
+        }
+
+        # Scan out: the port was held low in the RTL, by a tie cell or a
+        # buffer of a constant net. That driver goes when nothing else
+        # uses it, and the port joins the last flop's output.
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        if {$scan_out eq "NULL"} { error "no port scan_out\[$chain\]" }
+        set old_net [$scan_out getNet]
+        if {$old_net ne "NULL"} {
+            $scan_out disconnect
+            set loads [lmap iterm [$old_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads] == 0 && [llength [$old_net getBTerms]] == 0} {
+                foreach iterm [$old_net getITerms] {
+                    set inst [$iterm getInst]
+                    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+                        error "scan_out\[$chain\] was driven by [$inst getName] ([[$inst getMaster] getName])"
+                    }
+                    odb::dbInst_destroy $inst
+                }
+                odb::dbNet_destroy $old_net
+            }
+        }
+        $scan_out connect $previous
+
+        set clock [expr {$chain < $core_chains ? "clk" : "pclk"}]
+        puts $report [format "%-8d %-6s %8d %12d %14.1f" $chain $clock [llength $order] $changes \
+            [ord::dbu_to_microns $length]]
+        incr chain
+    }
+    close $report
+
+    # Every scan flop is on a chain, and none still feeds itself.
+    set loops 0
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} { incr loops }
+    }
+    if {$loops > 0} { error "$loops scan flops are on no chain" }
+}
