@@ -56,8 +56,7 @@ test:
 	bash scripts/ci_test.sh
 
 signoff:
-	$(MAKE) -C flow place THREADS=$(THREADS)
-	signoff run $(CONFIG) -j $(THREADS)
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

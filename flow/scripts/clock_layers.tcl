@@ -12,16 +12,16 @@ proc liberty_cell {inst} {
     lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0
 }
 
-proc clock_gate_cell {inst} {
+# Whether an instance pin is the clock input of a clock gate: a cell
+# pin that Liberty marks as a clock but not as a register clock. SRAM
+# clock pins are sinks, not gates.
+proc clock_gate_input {iterm} {
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} { return 0 }
     set cell [liberty_cell $inst]
     if {$cell eq ""} { return 0 }
-    foreach pin [get_lib_pins -quiet -of_objects $cell] {
-        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock] &&
-            ![get_property $pin is_register_clock]} {
-            return 1
-        }
-    }
-    return 0
+    set pin [lindex [get_lib_pins -quiet [get_full_name $cell]/[[$iterm getMTerm] getName]] 0]
+    expr {$pin ne "" && [get_property $pin is_clock] && ![get_property $pin is_register_clock]}
 }
 
 proc clock_repeater {inst} {
@@ -39,9 +39,9 @@ proc reaches_gate {net visited_name trunk_name} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set gate [clock_gate_cell $inst]
+        set gate [clock_gate_input $iterm]
         if {$gate} { set found 1 }
-        if {$gate || [clock_repeater $inst]} {
+        if {$gate || (![$inst isBlock] && [clock_repeater $inst])} {
             foreach output [$inst getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
                 if {[reaches_gate [$output getNet] visited trunk]} { set found 1 }
@@ -64,6 +64,48 @@ proc clock_trunk_nets {} {
         }
     }
     return [dict values $trunk]
+}
+
+# A trunk net that also drives register clock pins would count as a leaf
+# net in global routing and could take the signal layers. Those registers
+# move behind a buffer of their own, so that the trunk net drives only
+# gates and buffers. Returns the number of nets split.
+proc separate_trunk_registers {cell} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set split  0
+    foreach net [clock_trunk_nets] {
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set lib_cell [liberty_cell [$iterm getInst]]
+            if {$lib_cell eq ""} continue
+            set pin [lindex [get_lib_pins -quiet [get_full_name $lib_cell]/[[$iterm getMTerm] getName]] 0]
+            if {$pin ne "" && [get_property $pin is_register_clock]} { lappend registers $iterm }
+        }
+        if {[llength $registers] == 0} continue
+
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name   "clkleaf_[incr split]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set leaf   [odb::dbNet_create $block "${name}_net"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+        $buffer setPlacementStatus PLACED
+    }
+    return $split
 }
 
 # The global router keeps non-leaf clock nets within the clock layer

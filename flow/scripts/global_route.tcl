@@ -19,6 +19,19 @@ apply_placement_padding
 # Global route
 # ======================================================================
 
+# The tree builder gives the root net of every branch double spacing. In
+# the peak queue, where 72 branch roots meet, the router then gave up the
+# rule one net at a time, with ten congestion iterations for each, and
+# had not finished after half an hour. The rule is taken off beforehand.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "non-default rules taken off $ndr_nets clock nets"
+
 lassign $route_layers route_low route_high
 set_routing_layers -signal $route_low-$route_high
 apply_clock_trunk_layers

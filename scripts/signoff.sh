@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# signoff.sh: whole flow, sign-off run and the project's own scripts
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+FLOW=build/flow
+LOG_DIR=build/signoff_logs
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$LOG_DIR/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
+        tail -n 15 "$LOG_DIR/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Sign-off passes here only with SIGNOFF PASS; OPEN means that every miss
+# is on the pending list, which the summary shows as a failed step.
+signoff_verdict() {
+    signoff run signoff/brisk_pkf.toml -j "$THREADS" | tee "$LOG_DIR/signoff.out"
+    grep -q '^SIGNOFF PASS' "$LOG_DIR/signoff.out"
+}
+
+# Flow from synthesis to the GDS and the views
+step flow make -C flow final
+
+# Sign-off
+step signoff signoff_verdict
+
+# Own scripts on the final database and netlist
+step final_rules bash scripts/final_rules.sh $FLOW/6_final.odb $FLOW/6_final.spef
+step final_rules_bad_inputs bash scripts/final_rules_cases.sh $FLOW/6_final.odb $FLOW/6_final.spef
+step scan_shift bash scripts/scan_shift_sim.sh --report $FLOW/reports/scan_chains.txt $FLOW/6_final.v
+step reset_xsim bash scripts/reset_xsim.sh $FLOW/6_final.v
+step gate_bad_inputs bash scripts/gate_bad_inputs.sh $FLOW/6_final.v
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
