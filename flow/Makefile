@@ -7,6 +7,7 @@ FLOW        := $(ROOT)/flow
 BUILD       ?= $(ROOT)/build/flow
 DESIGN_JSON ?= $(ROOT)/design.json
 CA_DEPTH    ?=
+PLACE_QUICK ?= 0
 
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
@@ -26,6 +27,7 @@ export BUILD_DIR       = $(BUILD)
 export DESIGN_FILES    = $(SOURCES)
 export DESIGN_INCLUDES = $(INCLUDES)
 export CA_DEPTH
+export PLACE_QUICK
 export TMPDIR          = /tmp
 
 # A stage writes its log under logs/ and shows the end of it on failure.

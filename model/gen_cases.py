@@ -73,26 +73,48 @@ def mask_image(columns=(), pixels=()):
     return masked
 
 
+def reverse_boundaries(word):
+    """The row word with its used boundaries stored in falling column order, which is allowed."""
+    width = model.BOUNDARY_STRIDE
+    fields = [(word >> (model.BOUNDARY_LSB + width * j)) & ((1 << width) - 1)
+              for j in range(model.BOUNDARIES)]
+    used = [boundary for boundary in fields if boundary & 0x3F]
+    word &= ~(((1 << (width * model.BOUNDARIES)) - 1) << model.BOUNDARY_LSB)
+    for j, boundary in enumerate(reversed(used)):
+        word |= boundary << (model.BOUNDARY_LSB + width * j)
+    return word
+
+
 @dataclass
 class RingMap:
     rings: list
     masked: list
     words: list = field(default_factory=list)
+    oversize: tuple = ()
+    reverse: bool = False
 
     def __post_init__(self):
         self.words = [model.encode_map_row(self.rings[y], self.masked[y]) for y in range(model.TILE)]
+        if self.reverse:
+            self.words = [reverse_boundaries(word) for word in self.words]
         rings, masked = model.decode_bank(self.words)
         assert rings == self.rings and masked == self.masked, "map does not round-trip"
-        problems = model.map_problems(self.words)
+
+        # A ring listed in oversize may pass 2,047 pixels, to reach the overflow flag
+        allowed = {f"ring {ring}: " for ring in self.oversize}
+        problems = [problem for problem in model.map_problems(self.words)
+                    if not any(problem.startswith(prefix) and "unmasked pixels" in problem
+                               for prefix in allowed)]
         assert not problems, "invalid map: " + "; ".join(problems)
 
     def ring_set(self):
         return sorted({ring for row in self.rings for ring in row})
 
 
-def geometric_map(centre_x, centre_y, width, first_ring=0, columns=(), pixels=(), inner=None):
+def geometric_map(centre_x, centre_y, width, first_ring=0, columns=(), pixels=(), inner=None,
+                  reverse=False):
     return RingMap(ring_image(centre_x, centre_y, width, first_ring, inner),
-                   mask_image(columns, pixels))
+                   mask_image(columns, pixels), reverse=reverse)
 
 
 def ring_levels(draw, ring_map, low=5, high=60):
@@ -481,7 +503,8 @@ def map_switch_case():
 def touch_ring_case():
     # Beam centre 7.95 rows above row 20, so row 20 meets ring 0 in column 17 only and row 5
     # in columns 14 to 20
-    ring_map = geometric_map(17.0, 12.05, 8, inner=0, pixels=((40, 40),))
+    # The boundaries are stored in falling column order, so a rise comes before a fall
+    ring_map = geometric_map(17.0, 12.05, 8, inner=0, pixels=((40, 40),), reverse=True)
     case = Case("touch_ring", {1: ring_map}, bank=1)
 
     def build(fixed):
@@ -501,6 +524,82 @@ def touch_ring_case():
     ]
     for index, fixed in enumerate(touching):
         case.add_frame(800 + index, 1, build(fixed))
+    return case
+
+
+# Rings in row bands: ring 0 holds more than 2,047 pixels and overflows, and ring 1 has noise
+# over the whole range below 1,024, so its high clip limit is capped. Rings 2 and 3 have narrow
+# noise just below 1,024, which puts their thresholds above 1,023 and makes them follow small
+# errors in the sums. Ring 3 is a block of 36 pixels in rows 50 to 52, where the low bits of its
+# sums count.
+LIMITS_BANDS    = ((0, 34, 0), (34, 48, 1), (48, 64, 2))
+LIMITS_BLOCK    = (50, 53, 20, 32, 3)
+LIMITS_LEVELS   = {0: (30.0, 5.5), 2: (920.0, 8.0), 3: (1000.0, 2.0)}
+LIMITS_SPOTS    = {
+    0: [rectangle(20, 10, 2, 2), rectangle(45, 25, 1, 1)],
+    1: [rectangle(6, 37, 2, 2), rectangle(30, 44, 1, 1), rectangle(55, 39, 2, 1)],
+    2: [rectangle(4, 52, 2, 2), rectangle(25, 58, 3, 3), rectangle(50, 62, 2, 2), rectangle(62, 49, 2, 2)],
+}
+LIMITS_PROBES   = [(17, 40), (42, 36), (60, 45), (22, 50), (28, 50), (12, 56), (40, 53), (33, 61)]
+LIMITS_OFFSETS  = [(0, 1, 0, 1, 0, 1, 0, 1), (1, 0, 1, 0, 1, 0, 1, 0), (1, 1, 0, 0, 1, 0, 0, 1),
+                   (0, 0, 1, 1, 0, 1, 1, 0), (1, 0, 0, 0, 1, 1, 0, 1), (0, 1, 1, 1, 0, 0, 1, 0)]
+
+
+def ring_limits_frame(draw, ring_map, probe_offsets):
+    rings = ring_map.rings
+    pixels = [[0] * model.TILE for _ in range(model.TILE)]
+    for y in range(model.TILE):
+        for x in range(model.TILE):
+            ring = rings[y][x]
+            if ring == 1:
+                pixels[y][x] = draw.integer(0, model.SIGNAL_LEVEL)
+            else:
+                level, spread = LIMITS_LEVELS[ring]
+                value = math.floor(level + spread * draw.gauss() + 0.5)
+                pixels[y][x] = min(max(value, 0), model.SIGNAL_LEVEL)
+    for ring, footprints in LIMITS_SPOTS.items():
+        for footprint in footprints:
+            amplitude = draw.log_uniform(9000, 40000) if ring == 1 else draw.log_uniform(1500, 20000)
+            for x, y in footprint:
+                pixels[y][x] = min(math.floor(amplitude), PIXEL_MAX)
+
+    # Pixels exactly at and just above the thresholds of rings 1 to 3. They lie above 1,023, so
+    # the sums and the thresholds do not depend on their values.
+    for x, y in LIMITS_PROBES:
+        pixels[y][x] = PIXEL_MAX
+    thresholds = model.process_frame(pixels, ring_map.words, 0xFF, 0xFF, 1, 0, 0, CA_DEPTH).thresholds
+    for (x, y), offset in zip(LIMITS_PROBES, probe_offsets):
+        assert thresholds[rings[y][x]] > model.SIGNAL_LEVEL
+        pixels[y][x] = thresholds[rings[y][x]] + offset
+    return pixels, thresholds
+
+
+def ring_limits_case():
+    band = [ring for first, last, ring in LIMITS_BANDS for _ in range(first, last)]
+    rings = [[band[y]] * model.TILE for y in range(model.TILE)]
+    first_row, last_row, first_column, last_column, block = LIMITS_BLOCK
+    for row in range(first_row, last_row):
+        rings[row][first_column:last_column] = [block] * (last_column - first_column)
+    ring_map = RingMap(rings, mask_image(pixels=((9, 3), (33, 40), (41, 55))), oversize=(0,))
+    case = Case("ring_limits", {0: ring_map}, k_clip=0xFF, snr=0xFF, bank=0)
+
+    for index, offsets in enumerate(LIMITS_OFFSETS):
+        draw = Draw(900 + index)
+        pixels, thresholds = ring_limits_frame(draw, ring_map, offsets)
+        result = model.process_frame(pixels, ring_map.words, case.k_clip, case.snr, case.min_patch,
+                                     index, 0, CA_DEPTH)
+        assert result.thresholds == thresholds
+        assert result.ingest[0].overflow and result.limits[0] == model.EMPTY_LIMITS
+        assert result.limits[1][1] == model.SIGNAL_LEVEL
+
+        # Every spot of rings 1 and 2 and each probe above its threshold gives one peak, and the
+        # overflowing ring gives none.
+        wanted = [spot for ring in (1, 2) for spot in LIMITS_SPOTS[ring]]
+        wanted += [[probe] for probe, offset in zip(LIMITS_PROBES, offsets) if offset > 0]
+        problems = spot_problems(result, [Spot(footprint, 0.0) for footprint in wanted])
+        assert not problems, f"ring_limits frame {index}: " + "; ".join(problems)
+        case.frames.append(pixels)
+        case.spots.append(wanted)
     return case
 
 
@@ -622,7 +721,7 @@ The cases are listed in the following table.
 =================  =============================================================================
 Case               Content
 =================  =============================================================================
-``ca_shapes``      CA reference shapes at MIN_PATCH 1, two frames
+``ca_shapes``      CA reference shapes at MIN_PATCH 1, three frames
 ``ca_shapes_m2``   the same pixels at MIN_PATCH 2
 ``ca_shapes_m3``   the same pixels at MIN_PATCH 3
 ``rings_clip``     noisy rings with clipped tails, outliers above 1023 and masked columns
@@ -631,7 +730,8 @@ Case               Content
 ``rows_edge``      24 peaks in the last rows, then the first rows, then one row twice
 ``workload``       16 frames of 10 to 24 peaks for throughput, latency and power
 ``map_switch``     two maps in banks 0 and 1 used by alternate frames
-``touch_ring``     rows that meet a ring in fewer than 8 pixels
+``touch_ring``     rows meeting a ring in under 8 pixels, boundaries in falling column order
+``ring_limits``    an overflowing ring, capped clip limits and pixels at three thresholds
 =================  =============================================================================
 """
 
@@ -641,10 +741,10 @@ Case               Content
 # ----------------------------------------------------------------------
 
 BUILDERS = [ca_shapes_case, rings_clip_case, dense24_case, many_peaks_case, rows_edge_case,
-            workload_case, map_switch_case, touch_ring_case]
+            workload_case, map_switch_case, touch_ring_case, ring_limits_case]
 
 CASE_NAMES = ["ca_shapes", "ca_shapes_m2", "ca_shapes_m3", "rings_clip", "dense24", "many_peaks",
-              "rows_edge", "workload", "map_switch", "touch_ring"]
+              "rows_edge", "workload", "map_switch", "touch_ring", "ring_limits"]
 
 
 def clipped_pixels(result):

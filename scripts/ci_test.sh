@@ -41,13 +41,14 @@ step model_tests python3 -m pytest -q model
 step cases_current bash -c 'python3 model/gen_cases.py --check'
 
 # Function
-step function signoff_step "$LOG_DIR/function" --only lock,design,bench,mutants --out build/signoff_function
+step function signoff_step "$LOG_DIR/function" --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-# Flow through placement
-step flow_place make -C flow place
-step early signoff_step "$LOG_DIR/early" --early build/flow/4_place.odb --out build/signoff_early
-step floorplan_check make -C flow check
-step floorplan_check_bad_inputs make -C flow floorplan-cases
+# Flow through a quick placement, in a build folder of its own
+CI_FLOW=$PWD/build/ci_flow
+step flow_place make -C flow place BUILD="$CI_FLOW" PLACE_QUICK=1
+step early signoff_step "$LOG_DIR/early" --early "$CI_FLOW/4_place.odb" --out build/signoff_early
+step floorplan_check make -C flow check BUILD="$CI_FLOW"
+step floorplan_check_bad_inputs make -C flow floorplan-cases BUILD="$CI_FLOW"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,8 +2,12 @@
 # brisk_pkf.toml: sign-off configuration of the slice
 # ----------------------------------------------------------------------
 
-include = "signoff/brisk_pkf.limits.toml"
-design  = "design.json"
+include  = "signoff/brisk_pkf.limits.toml"
+design   = "design.json"
+
+# About 200,000 cells after the tree and repair: every tool's time-out is
+# stretched accordingly.
+patience = 4
 
 # ----------------------------------------------------------------------
 # Built views
@@ -46,6 +50,56 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at byte addresses, so the two lowest address bits are not decoded"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request_reg", "u_regs.acknowledge_reg"]
+reason = "request and acknowledge levels of the APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.capture_reg"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous and reaches only its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.capture_reg"]
+modes  = ["func"]
+reason = "the APB reset pin is asynchronous and reaches only its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stable_reg"]
+modes  = ["func"]
+reason = "the synchronized core reset enters the APB domain through the bridge's synchronizer, which ends a pending access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.request_write_reg", "u_apb_bridge.request_wdata[*]_reg", "u_apb_bridge.request_address[*]_reg"]
+to     = ["u_regs.command_write_reg", "u_regs.command_wdata[*]_reg", "u_regs.command_address[*]_reg"]
+reason = "held while the request level is high; the core takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.acknowledge_error_reg", "u_regs.acknowledge_rdata[*]_reg"]
+to     = ["u_apb_bridge.apb_prdata[*]_reg", "u_apb_bridge.apb_pslverr_reg"]
+reason = "held while the acknowledge level is high; the bridge takes them when its synchronized acknowledge rises"
 
 # ----------------------------------------------------------------------
 # Scan

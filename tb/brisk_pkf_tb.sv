@@ -22,6 +22,7 @@ module brisk_pkf_tb;
   localparam int          ERROR_LIMIT     = 20;
   localparam real         PCLK_PERIOD_NS  = 10.0;
   localparam real         PCLK_PHASE_NS   = 3.217;
+  localparam real         CORE_SLOW_NS    = 25.0;
   localparam logic [31:0] ID_VALUE        = 32'h504B_0100;
 
   localparam logic [12:0] ADDR_ID          = 13'h000;
@@ -114,18 +115,23 @@ module brisk_pkf_tb;
   logic   pclk_strobe;
   longint cycle;
 
-  initial begin : core_clock
+  // A new period takes effect at the next falling edge
+  function automatic void set_core_period(input real period_ns);
     int period_ps;
     int high_ps;
-    clk = 1'b0;
-    clk_strobe = 1'b0;
-    clk_period_ns = 0.909;
-    void'($value$plusargs("period_ns=%f", clk_period_ns));
-    period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     clk_high_ns = high_ps * 0.001;
     clk_low_ns = (period_ps - high_ps) * 0.001;
     clk_strobe_ns = (period_ps - high_ps) > 400 ? 0.1 : (period_ps - high_ps) * 0.00025;
+  endfunction
+
+  initial begin : core_clock
+    clk = 1'b0;
+    clk_strobe = 1'b0;
+    clk_period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    set_core_period(clk_period_ns);
     forever begin
       #(clk_low_ns - clk_strobe_ns);
       clk_strobe = 1'b1;
@@ -182,6 +188,8 @@ module brisk_pkf_tb;
   logic [127:0] map_shadow [256];
   bit           map_known  [256];
   bit           apb_busy;
+  bit           apb_chain;
+  bit           apb_jitter;
 
   // pixel sender and framing prediction
   int     sender_case_frame;
@@ -379,6 +387,12 @@ module brisk_pkf_tb;
       abort("two APB accesses overlap in the bench");
     apb_busy = 1'b1;
 
+    // An access takes a whole number of pclk cycles, close to a multiple of
+    // four clk cycles, so without a random start it would meet the engines'
+    // map reads in the same phase every time.
+    if (apb_jitter)
+      repeat ($urandom_range(3)) @(negedge pclk);
+
     // setup phase
     @(negedge pclk);
     apb_psel = 1'b1;
@@ -404,12 +418,14 @@ module brisk_pkf_tb;
     read_data = apb_prdata;
     error = apb_pslverr;
 
-    // back to idle
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'($urandom);
-    apb_paddr = 13'($urandom);
+    // back to idle, or with apb_chain set straight into the next setup phase
+    if (!apb_chain) begin
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'($urandom);
+      apb_paddr = 13'($urandom);
+    end
     apb_busy = 1'b0;
   endtask
 
@@ -860,20 +876,25 @@ module brisk_pkf_tb;
       fail($sformatf("error summary: next frame number %0d, expected %0d", frame_number, numbered % 256));
     if (strict_mode && room != 0)
       fail($sformatf("error summary reports %0d no-room discards where none may occur", room));
-    reported_bad += bad;
     reported_room += room;
 
     // The count covers the discards before it was queued, give or take the
-    // input pipeline.
+    // input pipeline. A saturated count stands for 65,535 or more.
     if (offset_known) begin
       queued = longint'(word1[63:32]) - ts_offset;
       if (queued > at_cycle)
         fail($sformatf("error summary queued at cycle %0d, after it was sent at %0d", queued, at_cycle));
       lower = count_bad_before(queued - DISCARD_SLACK);
       upper = count_bad_before(queued + DISCARD_SLACK);
+      if (bad == 65535 && reported_bad + bad <= upper && reported_bad + bad < lower)
+        reported_bad = lower;
+      else
+        reported_bad += bad;
       if (reported_bad < lower || reported_bad > upper)
         fail($sformatf("error summaries report %0d malformed frames up to cycle %0d, the bench made %0d to %0d",
                        reported_bad, queued, lower, upper));
+    end else begin
+      reported_bad += bad;
     end
     if (reported_bad > bad_reveal.size())
       fail($sformatf("error summaries report %0d malformed frames, the bench made %0d",
@@ -1101,6 +1122,28 @@ module brisk_pkf_tb;
     end
   endtask
 
+  bit stop_traffic;
+
+  // Map reads of the frames' bank and writes to a free bank, which meet the
+  // engines' map reads at the map port
+  task automatic map_traffic(input int read_bank, input int write_bank);
+    logic [127:0] word;
+    int           row;
+    int           accesses;
+    accesses = 0;
+    apb_jitter = 1'b1;
+    while (!stop_traffic) begin
+      row = $urandom_range(63);
+      map_check_word(read_bank, row, case_map[read_bank * 64 + row], "map read while frames run");
+      word = {3'b000, 29'($urandom), $urandom, $urandom, $urandom};
+      map_write_word(write_bank, row, word, 1'b0);
+      map_check_word(write_bank, row, word, "map word written while frames run");
+      accesses += 12;
+    end
+    apb_jitter = 1'b0;
+    note($sformatf("%0d MAP accesses while frames ran", accesses));
+  endtask
+
   task automatic run_dense24();
     start_run(45_000);
     configure_case("dense24", -1);
@@ -1108,8 +1151,15 @@ module brisk_pkf_tb;
     strict_mode = 1'b1;
     check_latency = 1'b1;
     ready_mode = READY_ALWAYS;
-    send_case_frames(0, case_frames, 0);
-    drain(4000, 300);
+    stop_traffic = 1'b0;
+    fork
+      begin
+        send_case_frames(0, case_frames, 0);
+        drain(4000, 300);
+        stop_traffic = 1'b1;
+      end
+      map_traffic(cfg_bank, (cfg_bank + 2) % 4);
+    join
     check_totals("after dense24");
   endtask
 
@@ -1117,11 +1167,16 @@ module brisk_pkf_tb;
   // Run: frame gaps
   // ----------------------------------------------------------------------
 
+  localparam int SWEEP_STEPS = 24;
+
   task automatic run_gaps();
-    int gaps [3];
-    int count;
+    int     gaps [3];
+    int     count;
+    int     sweep_frame;
+    int     slot;
+    longint latency;
     gaps = '{19, 96, 352};
-    start_run(50_000);
+    start_run(90_000);
     configure_case("workload", -1);
     strict_mode = 1'b1;
     check_latency = 1'b1;
@@ -1130,6 +1185,25 @@ module brisk_pkf_tb;
     for (int frame = 0; frame < count; frame++) begin
       send_frame(frame);
       send_idle(gaps[frame % 3]);
+    end
+    drain(4000, 300);
+
+    // Gaps just short of a frame's latency. The frame ahead is then the only
+    // one in flight, and over the sweep one first beat meets the cycle in
+    // which it retires.
+    sweep_frame = 0;
+    for (int frame = 1; frame < case_frames; frame++)
+      if (expected_kept(frame) < expected_kept(sweep_frame))
+        sweep_frame = frame;
+    send_frame(sweep_frame);
+    send_idle(1);
+    drain(4000, 100);
+    slot = (valid_count - 1) % MAX_FRAMES;
+    latency = valid_done_cycle[slot] - valid_first_cycle[slot];
+    note($sformatf("gap sweep on %s frame %0d, latency %0d", case_name, sweep_frame, latency));
+    for (int step = 0; step <= SWEEP_STEPS; step++) begin
+      send_frame(sweep_frame);
+      send_idle(int'(latency) - FRAME_BEATS - step);
     end
     drain(4000, 300);
     check_totals("after the gap run");
@@ -1330,7 +1404,7 @@ module brisk_pkf_tb;
   // ----------------------------------------------------------------------
 
   task automatic run_rings_clip();
-    start_run(45_000);
+    start_run(90_000);
     configure_case("rings_clip", -1);
     strict_mode = 1'b1;
     check_latency = 1'b0;
@@ -1341,6 +1415,11 @@ module brisk_pkf_tb;
       send_frame_shaped(frame, FRAME_BEATS, -1, 1'b0, 20);
     send_idle(1);
     drain(6000, 200);
+
+    // ring statistics at their limits, with K_CLIP and SNR at 0xFF
+    configure_case("ring_limits", -1);
+    send_case_frames(0, case_frames, 0);
+    drain(4000, 200);
     check_totals("after rings_clip");
   endtask
 
@@ -1382,9 +1461,12 @@ module brisk_pkf_tb;
   // Run: malformed frames between valid ones
   // ----------------------------------------------------------------------
 
+  localparam int FLOOD_BEATS = 65_600;
+
   task automatic run_discards();
-    int frames;
-    start_run(45_000);
+    int          frames;
+    logic [31:0] status;
+    start_run(130_000);
     configure_case("dense24", -1);
     strict_mode = 1'b1;
     check_latency = 1'b0;
@@ -1430,6 +1512,31 @@ module brisk_pkf_tb;
     note($sformatf("malformed frames sent %0d, reported %0d in %0d error summaries",
                    bad_reveal.size(), reported_bad, error_summaries));
     check_totals("after the discards");
+
+    // a start without pix_sol in every cycle while the stream stalls, so the
+    // summary queue fills and the discard counts saturate
+    ready_mode = READY_LOW;
+    fork
+      for (int beat = 0; beat < FLOOD_BEATS; beat++)
+        send_beat(1'b1, 1'b0, {$urandom, $urandom, $urandom, $urandom,
+                               $urandom, $urandom, $urandom, $urandom});
+      begin
+        wait_clk(2000);
+        apb_read(ADDR_STATUS, status, 1'b0);
+        if (!status[8])
+          fail($sformatf("STATUS 0x%08h: summary queue not full during the flood of discards", status));
+      end
+    join
+    send_idle(20);
+    apb_check(ADDR_DISCARDS, {16'(room_discards), 16'hFFFF}, "DISCARDS after the flood");
+    ready_mode = READY_ALWAYS;
+    drain(4000, 300);
+    send_frame(0);
+    send_idle(1);
+    drain(4000, 300);
+    note($sformatf("malformed frames sent %0d, reported %0d in %0d error summaries",
+                   bad_reveal.size(), reported_bad, error_summaries));
+    check_totals("after the flood");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1598,15 +1705,112 @@ module brisk_pkf_tb;
     join
     drain(6000, 300);
     check_totals("after presetn");
+
+    // D: rst_n falls once the request has gone to the core
+    fork
+      apb_access(1'b1, ADDR_SNR, 32'h0000_0066, data, error);
+      begin
+        wait (apb_penable === 1'b1);
+        repeat (2) @(posedge pclk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        note("rst_n low while an SNR write waits for the core");
+      end
+    join
+    if (!error)
+      fail("SNR write cut by rst_n ended without pslverr");
+    wait_clk(10);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_pclk(6);
+    apb_check(ADDR_SNR, 32'h0000_0050, "SNR after a write cut by rst_n");
+    cfg_bank = 0;
+    cfg_min_patch = 1;
+    cfg_k_clip = 'h30;
+    cfg_snr = 'h50;
+
+    // E: a core reset too short for the bridge to see, so the core finds the
+    // request still high when it comes out of reset
+    fork
+      apb_access(1'b0, ADDR_ID, 32'h0, data, error);
+      begin
+        wait (apb_penable === 1'b1);
+        repeat (2) @(posedge pclk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait_clk(3);
+        rst_n = 1'b1;
+        note("rst_n low for three cycles while an ID read waits for the core");
+      end
+    join
+    flush_for_reset();
+    if (!error || data !== 32'h0)
+      fail($sformatf("ID read cut by a short rst_n: pslverr %0d prdata 0x%08h, expected pslverr and 0",
+                     error, data));
+    wait_pclk(6);
+    apb_check(ADDR_ID, ID_VALUE, "ID after a short rst_n");
+    apb_check(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after a short rst_n");
+
+    // F: core clock slower than pclk and accesses back to back, so each new
+    // access meets the acknowledge of the one before
+    set_core_period(CORE_SLOW_NS);
+    wait_clk(2);
+    apb_chain = 1'b1;
+    apb_write(ADDR_K_CLIP, 32'h0000_0021, 1'b0);
+    apb_write(ADDR_SNR, 32'h0000_0043, 1'b0);
+    apb_check(ADDR_K_CLIP, 32'h0000_0021, "K_CLIP written with a slow core clock");
+    apb_write(ADDR_ID, 32'h0000_0000, 1'b1);
+    apb_chain = 1'b0;
+    apb_check(ADDR_SNR, 32'h0000_0043, "SNR written with a slow core clock");
+    set_core_period(clk_period_ns);
+    wait_clk(4);
+    cfg_k_clip = 'h21;
+    cfg_snr = 'h43;
+    check_config("after the slow core clock");
+
+    // G: with test_mode set the reset synchronizers are bypassed, so a core
+    // reset acts at the next clock edge. This leaves functional operation.
+    write_config(int'(case_params[1][7:0]), int'(case_params[2][7:0]), int'(case_params[4][1:0]),
+                 int'(case_params[3]));
+    test_mode = 1'b1;
+    ready_mode = READY_LOW;
+    send_frame(0);
+    send_idle(1);
+    wait (m_axis_tvalid === 1'b1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(posedge clk_strobe);
+    if (m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid still high one cycle after rst_n fell with test_mode set");
+    wait_clk(10);
+    rst_n = 1'b1;
+    ready_mode = READY_ALWAYS;
+    wait_pclk(6);
+    cfg_bank = 0;
+    cfg_min_patch = 1;
+    cfg_k_clip = 'h30;
+    cfg_snr = 'h50;
+    check_config("after rst_n with test_mode set");
+    write_config(int'(case_params[1][7:0]), int'(case_params[2][7:0]), int'(case_params[4][1:0]),
+                 int'(case_params[3]));
+    send_frame(1);
+    send_idle(1);
+    drain(4000, 300);
+    test_mode = 1'b0;
+    check_totals("after the resets");
   endtask
 
   // ----------------------------------------------------------------------
   // Run: back-pressure
   // ----------------------------------------------------------------------
 
+  localparam int CUT_CHAIN = 8;
+
   task automatic run_backpressure();
     logic [31:0] status;
-    int frames;
+    int          frames;
+    int          room_before;
     start_run(60_000);
     configure_case("dense24", -1);
     strict_mode = 1'b0;
@@ -1648,6 +1852,29 @@ module brisk_pkf_tb;
     if (total_dropped == 0)
       fail("no record was dropped by a buffer reclaim");
     check_totals("after back-pressure");
+
+    // Frames each cut by the next start while the stream stalls. Every cut
+    // leaves an error summary waiting, and a start after a cut needs two
+    // summary entries, so the full frame that cuts the eighth finds one entry
+    // free and is discarded for lack of room.
+    ready_mode = READY_LOW;
+    room_before = room_discards;
+    for (int link = 0; link < CUT_CHAIN; link++)
+      send_frame_shaped(link % case_frames, 60, -1, 1'b0, 0);
+    send_frame(0);
+    send_idle(20);
+    apb_read(ADDR_STATUS, status, 1'b0);
+    if (!status[8])
+      fail($sformatf("STATUS 0x%08h: summary queue not full after %0d cut frames", status, CUT_CHAIN));
+    ready_mode = READY_ALWAYS;
+    drain_loose(4000, 1000);
+    if (room_discards != room_before + 1)
+      fail($sformatf("%0d frames discarded for lack of room after %0d cut frames, expected 1",
+                     room_discards - room_before, CUT_CHAIN));
+    send_frame(1);
+    send_idle(1);
+    drain(4000, 300);
+    check_totals("after the cut frames");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1681,6 +1908,8 @@ module brisk_pkf_tb;
     foreach (map_shadow[i])
       map_shadow[i] = '0;
     apb_busy = 1'b0;
+    apb_chain = 1'b0;
+    apb_jitter = 1'b0;
     sender_case_frame = 0;
     sender_beat_index = 0;
     beats_sent = 0;
@@ -1722,6 +1951,7 @@ module brisk_pkf_tb;
     prev_data = '0;
     prev_last = 1'b0;
     stop_sender = 1'b0;
+    stop_traffic = 1'b0;
     switch_ready = 0;
     case_frames = 0;
 

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl
 source $flow_dir/scripts/clock_balance.tcl
 source $flow_dir/scripts/scan_chains.tcl
+source $flow_dir/scripts/clock_layers.tcl
 open_stage 4_place [list $slow_corner $fast_corner]
 
 set block [ord::get_db_block]
@@ -32,6 +33,7 @@ set_propagated_clock [all_clocks]
 set report [open $report_dir/cts_balance.txt w]
 balance_clock_branches $clock_delay_cell $clock_delay_step_ps $clock_balance_tolerance_ps $clock_balance_passes $report
 balance_macro_clocks $clock_delay_cell $clock_delay_step_ps $clock_balance_tolerance_ps $macro_balance_passes $report
+puts $report "trunk nets with registers split: [separate_trunk_registers $clock_delay_cell]"
 close $report
 
 # ======================================================================

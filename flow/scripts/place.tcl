@@ -46,7 +46,14 @@ if {[llength $problems] > 0} {
 
 apply_placement_padding
 
-global_placement -timing_driven -routability_driven -density $place_density
+# A quick placement, without the timing-driven and routability passes
+# that take most of an hour on the full netlist, serves the flow's checks
+# in continuous integration.
+if {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK)} {
+    global_placement -density $place_density
+} else {
+    global_placement -timing_driven -routability_driven -density $place_density
+}
 
 # scan_en is held at 0 by case analysis, which hides its fan-out of every
 # scan flop and clock gate from repair. It is released while the design
