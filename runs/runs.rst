@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something is listed in the following table. Figures
 are at SS 0.63 V 100 C with the functional constraints, 5% derates and 27 ps
-of setup uncertainty, with ideal clocks before the clock tree. A dash marks a
+of setup uncertainty, with ideal clocks before the clock tree. Hold is at FF. A dash marks a
 figure that the stage does not give.
 
 ===  ==========  ========  ==============  ========  =========  ======  ========  =====  =============
@@ -13,6 +13,8 @@ run  commit      depth     stage reached   WNS (ps)  TNS (ps)   hold    overflow
 01   uncommitted 7         synthesis       \-        \-         \-      \-        \-     197,712
 01   1538866     5         synthesis       \-        \-         \-      \-        \-     172,008
 02   1cf27e7     5         placement       -21.1     -205.0     \-      open      \-     171,678, 91,924 um2 core
+03   1cf27e7     5         global route    \-        \-         \-      443       \-     run 02's placement
+04   92b3cd9     5         clock tree      -65.0     -286       -24.0   \-        \-     197,440 instances
 ===  ==========  ========  ==============  ========  =========  ======  ========  =====  =============
 
 Records:
@@ -20,3 +22,7 @@ Records:
 * r01_first_synthesis.rst: the cell count and the automaton depth.
 * r02_first_placement.rst: the first placement of the full design, from the CI
   run of a clean clone.
+* r03_placement_congestion.rst: global-route congestion of the run-02
+  placement, by region (review finding R9).
+* r04_clock_tree.rst: the clock tree, its branch and SRAM balancing, scan
+  chains by clock leaf and the repair after the tree.

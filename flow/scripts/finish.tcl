@@ -9,6 +9,14 @@ set block [ord::get_db_block]
 set_parasitics
 
 # ======================================================================
+# Antennas
+# ======================================================================
+
+# The kit's technology LEF states no antenna rules, so the check finds
+# nothing to repair; it stays in the flow for the record.
+check_antennas -report_file $report_dir/6_final_antennas.txt
+
+# ======================================================================
 # Fill
 # ======================================================================
 

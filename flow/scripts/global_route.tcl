@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# global_route.tcl: global route, antenna check and repair
+# global_route.tcl: global route with the clock trunks on M6 and M7
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
@@ -32,10 +32,16 @@ foreach net [$block getNets] {
 }
 puts "non-default rules taken off $ndr_nets clock nets"
 
+# The router keeps every clock net that drives no register on the clock
+# layers, which would put the 2,000 inner nets of the gated branches and
+# their delay chains on M6 and M7 too. So the whole design is routed
+# first with every layer open to the clock, and the trunk nets alone are
+# routed again on M6 and M7. They are few, and their
+# share of the upper layers' capacity is left out of the first pass.
 lassign $route_layers route_low route_high
-set_routing_layers -signal $route_low-$route_high
-apply_clock_trunk_layers
+lassign $clock_trunk_layers trunk_low trunk_high
 set_global_routing_layer_adjustment $route_low-$route_high $grt_layer_adjustment
+set_routing_layers -signal $route_low-$route_high -clock $route_low-$route_high
 
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $grt_congestion_iterations \
@@ -43,42 +49,7 @@ global_route -allow_congestion -verbose -congestion_iterations $grt_congestion_i
 set grt_output [utl::teeStringEnd]
 regexp {Final congestion report:.*?\nTotal[^\n]*} $grt_output congestion_table
 
-set report [open $report_dir/5_2_grt_trunks.txt w]
-set low_trunks [clock_trunk_guides_below $clock_pin_access_um]
-puts $report "clock trunk guides below [lindex $clock_trunk_layers 0] longer than $clock_pin_access_um um: [llength $low_trunks]"
-foreach item [lrange $low_trunks 0 49] { puts $report "  $item" }
-close $report
-
-# ======================================================================
-# Timing repair on global-route parasitics
-# ======================================================================
-
-estimate_parasitics -global_routing
-write_timing_summary $report_dir/5_2_grt_before_repair.txt [list $slow_corner $fast_corner]
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes $repair_max_passes
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-
-# ======================================================================
-# Antennas
-# ======================================================================
-
-# The kit's technology LEF states no antenna rules, so the check finds
-# nothing to repair; it stays in the flow for the record.
-check_antennas -report_file $report_dir/5_2_grt_antennas.txt
-
-global_connect
-save_stage 5_2_grt
-
-# ======================================================================
-# Reports
-# ======================================================================
-
+# Timing after the first pass, whose trunk routes stand on every layer
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/5_2_grt_summary.txt [list $slow_corner $fast_corner]
 set summary [open $report_dir/5_2_grt_summary.txt a]
@@ -90,5 +61,33 @@ puts [exec cat $report_dir/5_2_grt_summary.txt]
 sta::redirect_file_begin $report_dir/5_2_grt_timing.txt
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
+
+# ======================================================================
+# Clock trunks
+# ======================================================================
+
+# After the trunk pass the router holds only the trunk nets, so timing is
+# not repaired on global-route parasitics: the trunk routes change the
+# clock latencies, and repair waits for the extracted routed design.
+apply_clock_trunk_layers
+set trunk_nets [clock_trunk_nets]
+set_routing_layers -signal $route_low-$route_high -clock $trunk_low-$trunk_high
+set_nets_to_route [lmap net $trunk_nets { $net getName }]
+global_route -allow_congestion -verbose
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} { incr unrouted }
+}
+if {$unrouted > 0} { error "$unrouted nets lost their guides in the trunk pass" }
+
+set report [open $report_dir/5_2_grt_trunks.txt w]
+set low_trunks [clock_trunk_guides_below $clock_pin_access_um]
+puts $report "clock trunk guides below [lindex $clock_trunk_layers 0] longer than $clock_pin_access_um um: [llength $low_trunks]"
+foreach item [lrange $low_trunks 0 49] { puts $report "  $item" }
+close $report
+
+global_connect
+save_stage 5_2_grt
