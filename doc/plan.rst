@@ -669,18 +669,25 @@ written by someone other than the RTL's author. Its runs are selected with
 run               purpose
 ================  ==================================================================
 ``ca_shapes``     the reference paper's CA shapes at MIN_PATCH 1, 2 and 3
-``rings_clip``    ring statistics with clipping, outliers above 1,023, masked columns
+``rings_clip``    ring statistics with clipping, outliers above 1,023, masked columns;
+                  ring limits at K_CLIP and SNR 255: a ring overflowing 2,047
+                  pixels, the clip cap at 1,023, pixels exactly at a threshold
 ``dense24``       24 peaks per frame on back-to-back frames, windows on masked pixels
-                  and tile edges, background changing from frame to frame
+                  and tile edges, background changing from frame to frame, map
+                  reads and writes at random times while frames run
 ``many_peaks``    more than 24 peaks per frame, peaks at corners and edges
 ``rows_edge``     24 peaks in the last rows then 24 in the next frame's first rows,
                   24 peaks in one row then 24 in the next frame's row 0
-``gaps``          frame gaps of 19, 96 and 352 cycles, latency checked
+``gaps``          frame gaps of 19, 96 and 352 cycles, latency checked; starts at
+                  every offset in the 25 cycles before a frame's latency ends
 ``map_switch``    map bank switches with four frames in flight, writes to a held bank
-``discards``      runs of one-beat and truncated frames between valid frames
+``discards``      runs of one-beat and truncated frames between valid frames; 65,600
+                  starts under back-pressure until the discard counts saturate
 ``resets``        each reset alone in mid-traffic, an access in the first cycle after
-                  each reset ends
-``backpressure``  long stream back-pressure with reclaim, drops and no-room discards
+                  each reset ends; a core reset during an access, a core reset
+                  too short for the bridge, a slow core clock, test mode
+``backpressure``  long stream back-pressure with reclaim, drops and no-room discards,
+                  frames cut by the next one while the stream is stalled
 ``touch_ring``    a map in which rows just touch a ring
 ``workload``      16 frames back to back with 10 to 24 peaks each, prints
                   ``FIGURE frame_cycles`` and ``FIGURE latency_cycles`` and gives

@@ -149,7 +149,7 @@ grt:
 image:
 	@$(placed)
 	$(call run_gui,image,image)
-	test -s $(BUILD)/images/place.png
+	test -s $(BUILD)/images/$(or $(IMAGE_STAGE),4_place).png
 
 # ======================================================================
 # Floorplan check
