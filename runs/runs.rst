@@ -15,6 +15,7 @@ run  commit      depth     stage reached   WNS (ps)  TNS (ps)   hold    overflow
 02   1cf27e7     5         placement       -21.1     -205.0     \-      open      \-     171,678, 91,924 um2 core
 03   1cf27e7     5         global route    \-        \-         \-      443       \-     run 02's placement
 04   92b3cd9     5         clock tree      -65.0     -286       -24.0   \-        \-     197,440 instances
+05   f85f4c3     5         global route    -143.9    -4,498     -151.4  484       \-     197,440 instances
 ===  ==========  ========  ==============  ========  =========  ======  ========  =====  =============
 
 Records:
@@ -26,3 +27,5 @@ Records:
   placement, by region (review finding R9).
 * r04_clock_tree.rst: the clock tree, its branch and SRAM balancing, scan
   chains by clock leaf and the repair after the tree.
+* r05_global_route.rst: global route in two passes with the trunks alone on M6
+  and M7, and the start of detailed routing.

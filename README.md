@@ -14,28 +14,42 @@ findings in doc/design_review.rst and the die integration notes in doc/integrati
 
 ## Status
 
-The block is not signed off. The layout has been taken through placement only. Clock tree, routing,
-GDS, the hand-off views and the whole sign-off run are open, and every open sign-off item stands in
-signoff/pending.
+The block is not signed off. The first full pass has taken the design from synthesis through scan,
+the clock tree (run 04) and global routing (run 05); its detailed routing had not ended when these
+figures were written, so the GDS, the hand-off views and the whole sign-off run on the final
+database are still open. Every sign-off item that cannot pass yet stands in signoff/pending, and the
+RTL is not frozen.
 
 Closed:
 - Specification, interface description and review table with the plan review (R1 to R9) and the
   second review (C1 to C6).
-- Bit-exact Python model with its own tests, and ten generated cases in tests/cases.
+- Bit-exact Python model with its own tests, and eleven generated cases in tests/cases.
 - RTL of every unit, and the self-checking testbench with twelve runs. Sign-off's lock, design,
-  bench and mutant checks pass.
-- Constraints for the functional and scan-shift modes, and the flow through placement with its
-  floorplan check.
+  bench, coverage (100% of lines, 99.2% of branches) and mutant checks pass.
+- Constraints for the functional and scan-shift modes; the flow scripts from synthesis to GDS, LEF,
+  Liberty per corner, netlist, SPEF and SDC (the stages after detailed routing have not run yet).
+- Full scan with 16 chains stitched by place and clock leaf after the tree; the clock tree balanced
+  by branch and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6
+  and M7 only.
+- On the globally routed netlist (run 05), whose cells the detailed route keeps: sign-off's
+  structure, crossings and equivalence checks pass.
+- The project's own scripts: scan shift simulation, four-state reset simulation and the rule report;
+  each is seen to fail on its bad inputs. The scan shift passes all 16 chains of the netlist stitched
+  by place alone; on the final netlist none has run yet.
 
 Open:
-- The block is about three times the planned 50,000 cells (run 01), and the synthesized netlist is
-  above the 150,000 cells that the size check allows.
-- Setup at SS after placement misses by 21 ps in the ring decoder and the statistics sum trees
-  (run 02).
-- Scan stitching, clock tree, routing, GDS, hand-off views, the whole sign-off run, coverage and the
-  project's own scan, reset and rule scripts.
-- Eight mutant survivors wait for better tests. The detect front is kept out of the mutant draw
-  (signoff/brisk_pkf.toml gives the reason).
+- The block has about three times the planned cells. The synthesized netlist holds 161,200 logic
+  cells against the 150,000 that the size check allows (100,000 planned).
+- Timing: on global-route parasitics setup misses by 143.9 ps at SS and hold by 151.4 ps at FF
+  (run 05), mostly where the north-row frame buffers are clocked late. Repair waits for the
+  extracted routed design.
+- The four-state reset simulation fails: m_axis_tvalid and m_axis_tlast stay unknown after reset.
+- RTL changes that the pass calls for, before RTL freeze: a reset for the sequencer's frame order,
+  whose unknown state keeps m_axis_tvalid and m_axis_tlast unknown after reset in the four-state
+  simulation; a balanced boundary count in the ring decoder (-20 ps); earlier enables for the
+  ring-bank clock gates, whose gating checks miss once the branch delays sit behind the gates.
+- Six mutant survivors, which change nothing visible at the ports, and the detect front, which is
+  kept out of the mutant draw (signoff/brisk_pkf.toml gives the reason).
 
 ## Targets and results
 
@@ -46,14 +60,17 @@ The figures come from the runs named in the table. runs/runs.rst lists every run
 | frame rate | 256 cycles a frame | 256 | bench workload | 1cf27e7 |
 | frame latency | at most 1,280 cycles | 1,156 | bench workload | 1cf27e7 |
 | automaton depth | 5 to 9, nearest 50,000 cells | 5 | run 01 | 1538866 |
-| synthesized cells | about 50,000 planned | 172,008 | run 01 | 1538866 |
+| synthesized cells | 100,000 planned, 150,000 logic cells at most | 172,008 (161,200 logic) | run 01 | 1538866 |
 | placed cells | about 50,000 planned | 171,678 | run 02 | 1cf27e7 |
-| setup WNS, TNS at SS 0.63 V 100 C, placed | 909 ps, slack at least 0 | -21.1 ps, -205.0 ps | run 02 | 1cf27e7 |
-| hold at FF | slack at least 0 | not measured | | |
+| setup WNS, TNS at SS 0.63 V 100 C, placed | slack at least 0 | -21.1 ps, -205.0 ps | run 02 | 1cf27e7 |
+| setup WNS at SS, clock tree | slack at least 0 | -65.0 ps | run 04 | 92b3cd9 |
+| hold WNS at FF, clock tree | slack at least 0 | -24.0 ps | run 04 | 92b3cd9 |
 | SLVT share | at most 35% | 12.0% | run 02 | 1cf27e7 |
 | static IR drop | 2% per rail | not measured | | |
 | utilization at placement | 48% at the start | 48.7% | run 02 | 1cf27e7 |
-| layout | signed off | placement only | run 02 | 1cf27e7 |
+| global route overflow | none before detailed route | 484, trunks none below M6 | run 05 | f85f4c3 |
+| setup WNS at SS, hold WNS at FF, global route | slack at least 0 | -143.9 ps, -151.4 ps | run 05 | f85f4c3 |
+| layout | signed off | globally routed, detailed route running | run 05 | f85f4c3 |
 
 ## Tools
 
@@ -65,21 +82,28 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME/pl
 
 The test command is `make test` (scripts/ci_test.sh), which CI runs through `.ci/run`. It runs the
 model's own tests, checks that the generated cases are current, runs `signoff run --only
-lock,design,bench,mutants`, takes the flow through placement, runs `signoff run --early` on the
-placed database, runs the floorplan check and shows it failing on six bad inputs, and ends with a
-line `N passed, N failed`. The placement takes most of its time, about an hour at 6 threads.
+lock,design,bench,coverage,mutants`, takes the flow through a quick placement in build/ci_flow, runs
+`signoff run --early` on that database, runs the floorplan check and shows it failing on six bad
+inputs, and ends with a line `N passed, N failed`. It takes about 35 minutes. The quick placement
+leaves out the timing-driven passes, so its timing is not the flow's.
 
 | command | what it does |
 |---|---|
 | `make cases` | regenerates tests/cases from model/gen_cases.py |
 | `make function` | sign-off's lock, design and bench checks |
 | `make mutants` | sign-off's mutant check |
+| `make coverage` | sign-off's coverage check |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement under build/flow |
-| `make grt` | global route of the placed design with the congestion report |
+| `make cts` | clock tree, balancing, scan chains, port buffers and repair |
+| `make route` | global route with the trunks on M6 and M7, then detailed route |
+| `make final` | fill, final netlist, SPEF, SDC, LEF, GDS and Liberty at SS, TT and FF |
+| `make grt` | global route of the placed design with the congestion by region |
 | `make check` | the floorplan check on the placed database |
 | `make early` | sign-off's early checks on the placed database |
-| `make signoff` | the flow and the whole sign-off run (fails while the layout ends at placement) |
+| `make signoff` | scripts/signoff.sh: the flow to GDS, the whole sign-off run and the project's own scripts |
 
-Unit benches of the statistics and detection units are in tests/unit (tests/unit/README.rst).
-build/ may be a link to a folder outside the checkout. Every result can be rebuilt from committed
-files.
+The project's own scripts run on the final database and netlist: scripts/scan_shift_sim.sh,
+scripts/reset_xsim.sh and scripts/final_rules.sh, with scripts/gate_bad_inputs.sh and
+scripts/final_rules_cases.sh for their bad inputs. Unit benches of the statistics and detection
+units are in tests/unit (tests/unit/README.rst). build/ may be a link to a folder outside the
+checkout. Every result can be rebuilt from committed files.
