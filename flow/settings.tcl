@@ -183,4 +183,4 @@ set repair_max_passes       4
 set route_threads           10
 set route_end_iteration     40
 set clock_pin_access_um     1.0
-set filler_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -74,7 +74,7 @@ apply_clock_trunk_layers
 set trunk_nets [clock_trunk_nets]
 set_routing_layers -signal $route_low-$route_high -clock $trunk_low-$trunk_high
 set_nets_to_route [lmap net $trunk_nets { $net getName }]
-global_route -allow_congestion -verbose
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/5_2_grt_trunk_congestion.rpt
 
 set unrouted 0
 foreach net [$block getNets] {
