@@ -16,6 +16,7 @@ run  commit      depth     stage reached   WNS (ps)  TNS (ps)   hold    overflow
 03   1cf27e7     5         global route    \-        \-         \-      443       \-     run 02's placement
 04   92b3cd9     5         clock tree      -65.0     -286       -24.0   \-        \-     197,440 instances
 05   f85f4c3     5         global route    -143.9    -4,498     -151.4  484       \-     197,440 instances
+06   329c0d7     5         routed, GDS     -66.5     -1,818     -30.9   \-        1      197,440 instances
 ===  ==========  ========  ==============  ========  =========  ======  ========  =====  =============
 
 Records:
@@ -29,3 +30,5 @@ Records:
   chains by clock leaf and the repair after the tree.
 * r05_global_route.rst: global route in two passes with the trunks alone on M6
   and M7, and the start of detailed routing.
+* r06_route.rst: detailed route, fill, extraction, GDS and the timing of the
+  routed design.

@@ -7,7 +7,7 @@ of pixels above the signal-to-noise threshold to one peak with a fixed-iteration
 and sends a background-subtracted 5 x 5 record per peak and a summary per frame on a 64-bit
 AXI4-Stream. It is one flat block, `brisk_pkf`, on ASAP7 with 14 SRAM macros.
 
-![placed layout](runs/images/r02_place.png)
+![routed layout, signal wiring](runs/images/r06_route.png)
 
 The specification is doc/plan.rst. The ports and registers are in doc/interface.rst, the review
 findings in doc/design_review.rst and the die integration notes in doc/integration.rst.
@@ -15,10 +15,11 @@ findings in doc/design_review.rst and the die integration notes in doc/integrati
 ## Status
 
 The block is not signed off. The first full pass has taken the design from synthesis through scan,
-the clock tree (run 04) and global routing (run 05); its detailed routing had not ended when these
-figures were written, so the GDS, the hand-off views and the whole sign-off run on the final
-database are still open. Every sign-off item that cannot pass yet stands in signoff/pending, and the
-RTL is not frozen.
+the clock tree (run 04), global routing (run 05) and detailed routing to the final database, GDS and
+hand-off views (run 06). Setup and hold still miss, one short through the via keep-out is left, and
+no repair has run on the extracted design yet. The sign-off command has judged the routed database
+in parts, not yet in one whole run. Every sign-off item that cannot pass yet stands in
+signoff/pending, and the RTL is not frozen.
 
 Closed:
 - Specification, interface description and review table with the plan review (R1 to R9) and the
@@ -26,13 +27,14 @@ Closed:
 - Bit-exact Python model with its own tests, and eleven generated cases in tests/cases.
 - RTL of every unit, and the self-checking testbench with twelve runs. Sign-off's lock, design,
   bench, coverage (100% of lines, 99.2% of branches) and mutant checks pass.
-- Constraints for the functional and scan-shift modes; the flow scripts from synthesis to GDS, LEF,
-  Liberty per corner, netlist, SPEF and SDC (the stages after detailed routing have not run yet).
+- Constraints for the functional and scan-shift modes; the flow from synthesis to GDS, LEF, Liberty
+  per corner, netlist, SPEF and SDC.
 - Full scan with 16 chains stitched by place and clock leaf after the tree; the clock tree balanced
   by branch and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6
   and M7 only.
-- On the globally routed netlist (run 05), whose cells the detailed route keeps: sign-off's
-  structure, crossings and equivalence checks pass.
+- On the routed netlist: sign-off's structure, crossings and equivalence checks pass (run on the
+  run-05 netlist, whose cells the detailed route keeps), and its placement and antenna checks pass on
+  the final database (run 06).
 - The project's own scripts: scan shift simulation, four-state reset simulation and the rule report;
   each is seen to fail on its bad inputs. The scan shift passes all 16 chains of the netlist stitched
   by place alone; on the final netlist none has run yet.
@@ -40,9 +42,11 @@ Closed:
 Open:
 - The block has about three times the planned cells. The synthesized netlist holds 161,200 logic
   cells against the 150,000 that the size check allows (100,000 planned).
-- Timing: on global-route parasitics setup misses by 143.9 ps at SS and hold by 151.4 ps at FF
-  (run 05), mostly where the north-row frame buffers are clocked late. Repair waits for the
-  extracted routed design.
+- Timing after extraction (run 06): setup WNS -66.5 ps at SS, hold WNS -37.2 ps at SS and -30.9 ps
+  at FF. The repair stage on the extracted routed design is the next step.
+- One router violation: a short of one net through the via keep-out on M3 (run 06).
+- The rule report finds 128 wire shapes of the clock trunk below M6 beyond pin access, where the
+  detailed router left the trunk's M6 and M7 guides (run 06). Padding and the reserved tracks pass.
 - The four-state reset simulation fails: m_axis_tvalid and m_axis_tlast stay unknown after reset.
 - RTL changes that the pass calls for, before RTL freeze: a reset for the sequencer's frame order,
   whose unknown state keeps m_axis_tvalid and m_axis_tlast unknown after reset in the four-state
@@ -65,12 +69,18 @@ The figures come from the runs named in the table. runs/runs.rst lists every run
 | setup WNS, TNS at SS 0.63 V 100 C, placed | slack at least 0 | -21.1 ps, -205.0 ps | run 02 | 1cf27e7 |
 | setup WNS at SS, clock tree | slack at least 0 | -65.0 ps | run 04 | 92b3cd9 |
 | hold WNS at FF, clock tree | slack at least 0 | -24.0 ps | run 04 | 92b3cd9 |
-| SLVT share | at most 35% | 12.0% | run 02 | 1cf27e7 |
+| SLVT share | at most 35% | 11.4% | run 06 | 329c0d7 |
 | static IR drop | 2% per rail | not measured | | |
 | utilization at placement | 48% at the start | 48.7% | run 02 | 1cf27e7 |
+| utilization, routed | reported | 50.6% | run 06 | 329c0d7 |
+| clk insertion at SS (min, mean, max) | reported | 429.8, 512.2, 612.1 ps; SRAM pins 464.2 to 511.1 ps | run 06 | 329c0d7 |
+| clock trunk below M6 beyond pin access | none | 128 shapes on the 47 trunk nets | run 06 | 329c0d7 |
+| padding, reserved tracks | no violation | none, none | run 06 | 329c0d7 |
 | global route overflow | none before detailed route | 484, trunks none below M6 | run 05 | f85f4c3 |
-| setup WNS at SS, hold WNS at FF, global route | slack at least 0 | -143.9 ps, -151.4 ps | run 05 | f85f4c3 |
-| layout | signed off | globally routed, detailed route running | run 05 | f85f4c3 |
+| router violations | none | 1 (short through the keep-out) | run 06 | 329c0d7 |
+| setup WNS, TNS at SS, extracted | slack at least 0 | -66.5 ps, -1,818 ps | run 06 | 329c0d7 |
+| hold WNS at FF, extracted | slack at least 0 | -30.9 ps | run 06 | 329c0d7 |
+| layout | signed off | routed, not signed off | run 06 | 329c0d7 |
 
 ## Tools
 
