@@ -32,12 +32,12 @@ Closed:
 - Full scan with 16 chains stitched by place and clock leaf after the tree; the clock tree balanced
   by branch and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6
   and M7 only.
-- On the routed netlist: sign-off's structure, crossings and equivalence checks pass (run on the
-  run-05 netlist, whose cells the detailed route keeps), and its placement and antenna checks pass on
-  the final database (run 06).
+- On the final database and netlist of run 06, sign-off's structure, crossings, equivalence,
+  placement, antenna, grid, power and LVS checks pass. Its power and IR figures rest on the
+  SRAMs' estimated power, and are estimates.
 - The project's own scripts: scan shift simulation, four-state reset simulation and the rule report;
-  each is seen to fail on its bad inputs. The scan shift passes all 16 chains of the netlist stitched
-  by place alone; on the final netlist none has run yet.
+  each is seen to fail on its bad inputs. The scan shift passed all 16 chains of the placed netlist
+  before the clock tree.
 
 Open:
 - The block has about three times the planned cells. The synthesized netlist holds 161,200 logic
@@ -47,7 +47,11 @@ Open:
 - One router violation: a short of one net through the via keep-out on M3 (run 06).
 - The rule report finds 128 wire shapes of the clock trunk below M6 beyond pin access, where the
   detailed router left the trunk's M6 and M7 guides (run 06). Padding and the reserved tracks pass.
-- The four-state reset simulation fails: m_axis_tvalid and m_axis_tlast stay unknown after reset.
+- The four-state reset simulation fails on the final netlist: m_axis_tvalid and m_axis_tlast stay
+  unknown after reset, through the sequencer's frame order, which has no reset.
+- The scan shift simulation of the final netlist fails six chains, whose outputs come 1 to 6 cycles
+  early, while its trace of the chains passes. A race of the clock-tree buffers in the delay-free
+  model is the likely cause; the bench needs the routed delays before it can judge the chains.
 - RTL changes that the pass calls for, before RTL freeze: a reset for the sequencer's frame order,
   whose unknown state keeps m_axis_tvalid and m_axis_tlast unknown after reset in the four-state
   simulation; a balanced boundary count in the ring decoder (-20 ps); earlier enables for the
