@@ -33,7 +33,7 @@ Closed:
   by branch and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6
   and M7 only.
 - On the final database and netlist of run 06, sign-off's structure, crossings, equivalence,
-  placement, antenna, grid, power and LVS checks pass. Its power and IR figures rest on the
+  placement, antenna, grid, power, corners, parasitics and LVS checks pass. Its power and IR figures rest on the
   SRAMs' estimated power, and are estimates.
 - The project's own scripts: scan shift simulation, four-state reset simulation and the rule report;
   each is seen to fail on its bad inputs. The scan shift passed all 16 chains of the placed netlist
@@ -45,6 +45,8 @@ Open:
 - Timing after extraction (run 06): setup WNS -66.5 ps at SS, hold WNS -37.2 ps at SS and -30.9 ps
   at FF. The repair stage on the extracted routed design is the next step.
 - One router violation: a short of one net through the via keep-out on M3 (run 06).
+- Static IR drop of 3.9% on VDD and 4.1% on VSS against 2%, worst beside the via keep-out, which no
+  upper strap crosses (run 06); slew and capacitance misses on frame-store nets (run 06).
 - The rule report finds 128 wire shapes of the clock trunk below M6 beyond pin access, where the
   detailed router left the trunk's M6 and M7 guides (run 06). Padding and the reserved tracks pass.
 - The four-state reset simulation fails on the final netlist: m_axis_tvalid and m_axis_tlast stay
@@ -74,7 +76,8 @@ The figures come from the runs named in the table. runs/runs.rst lists every run
 | setup WNS at SS, clock tree | slack at least 0 | -65.0 ps | run 04 | 92b3cd9 |
 | hold WNS at FF, clock tree | slack at least 0 | -24.0 ps | run 04 | 92b3cd9 |
 | SLVT share | at most 35% | 11.4% | run 06 | 329c0d7 |
-| static IR drop | 2% per rail | not measured | | |
+| static IR drop | 2% per rail | 3.93% VDD, 4.05% VSS (estimate, SRAM power estimated) | run 06 | 329c0d7 |
+| power on the workload | reported | 107.4 mW, of it 80.6 mW SRAM estimate | run 06 | 329c0d7 |
 | utilization at placement | 48% at the start | 48.7% | run 02 | 1cf27e7 |
 | utilization, routed | reported | 50.6% | run 06 | 329c0d7 |
 | clk insertion at SS (min, mean, max) | reported | 429.8, 512.2, 612.1 ps; SRAM pins 464.2 to 511.1 ps | run 06 | 329c0d7 |
