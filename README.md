@@ -33,7 +33,7 @@ Closed:
   by branch and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6
   and M7 only.
 - On the final database and netlist of run 06, sign-off's structure, crossings, equivalence,
-  placement, antenna, grid, power, corners, parasitics and LVS checks pass. Its power and IR figures rest on the
+  placement, antenna, grid, power, corners, parasitics, gate simulation and LVS checks pass. Its power and IR figures rest on the
   SRAMs' estimated power, and are estimates.
 - The project's own scripts: scan shift simulation, four-state reset simulation and the rule report;
   each is seen to fail on its bad inputs. The scan shift passed all 16 chains of the placed netlist
@@ -45,6 +45,9 @@ Open:
 - Timing after extraction (run 06): setup WNS -66.5 ps at SS, hold WNS -37.2 ps at SS and -30.9 ps
   at FF. The repair stage on the extracted routed design is the next step.
 - One router violation: a short of one net through the via keep-out on M3 (run 06).
+- Sign-off's rtl check finds 2,956 registers whose next state differs from the RTL in its proof,
+  while the bench passes on the same netlists (run 06); the cause is not found yet. Its DRC deck
+  finds one M3 corner spacing marker (run 06).
 - Static IR drop of 3.9% on VDD and 4.1% on VSS against 2%, worst beside the via keep-out, which no
   upper strap crosses (run 06); slew and capacitance misses on frame-store nets (run 06).
 - The rule report finds 128 wire shapes of the clock trunk below M6 beyond pin access, where the
