@@ -56,7 +56,7 @@ test:
 	bash scripts/ci_test.sh
 
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -428,6 +428,20 @@ module pkf_sequencer (
     end
   end
 
+  // The acceptance order is reset, so that the candidate frames that it
+  // selects are known from the first cycle after reset: the output valid
+  // and last depend on them through the steps' start decisions.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 8; e++) begin
+        order[e] <= '0;
+      end
+    end
+    else if (accept) begin
+      order[tail_serial_after] <= accept_frame;
+    end
+  end
+
   // The oldest frame and whether it may be reclaimed are kept in registers
   // to shorten the first-beat decision. A frame becomes reclaimable one
   // cycle after its detect step ends.
@@ -498,9 +512,6 @@ module pkf_sequencer (
       k_clip_of[accepted_frame]      <= accepted_k_clip;
       snr_of[accepted_frame]         <= accepted_snr;
       timestamp[accepted_frame]      <= accepted_timestamp;
-    end
-    if (accept) begin
-      order[tail_serial_after] <= accept_frame;
     end
     if (complete) begin
       number[ingest_frame] <= frame_number;

@@ -17,6 +17,25 @@ TIMING = re.compile(r"^\s*// Timing\b.*?(?=^endmodule)", re.S | re.M)
 PORTS = re.compile(r"^module\s+\w+\s*\(([^)]*)\)")
 WIRE = re.compile(r"^(\s*)wire\s+([^;]*);", re.M)
 DELAYED = re.compile(r"\bdelayed_(\w+)")
+OUTPUTS = re.compile(r"^\s*output\s+([^;]*);", re.M)
+
+
+# A flip-flop's outputs change a little after its clock edge, so that a
+# zero-delay clock tree (buffers in series, each a simulation step) cannot
+# let a register see its neighbour's new value on the same edge. Clock
+# gates (latches) keep zero delay: delaying them would shift their
+# registers' edges against the free-running ones.
+def delay_outputs(name, text, delay):
+    if "altos_dff" not in text:
+        return text
+    outputs = [pin.strip() for group in OUTPUTS.findall(text) for pin in group.split(",")]
+    count = 0
+    for pin in outputs:
+        text, n = re.subn(rf"^(\s*)(buf|not)\s*\(\s*{pin}\s*,", rf"\1\2 #({delay}) ({pin},", text, flags=re.M)
+        count += n
+    if count != len(outputs):
+        sys.exit(f"gate_cells: {name}: {count} of {len(outputs)} outputs given a clock-to-output delay")
+    return text
 
 
 # Without timing checks nothing drives the delayed_* nets, so they become the pins
@@ -38,6 +57,8 @@ def cell_body(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
+    parser.add_argument("--clock-to-q", metavar="NS",
+                        help="delay of every flip-flop output, in ns (none by default)")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/verilog/stdcell"))
     args = parser.parse_args()
@@ -55,7 +76,10 @@ def main():
         for match in PRIMITIVE.finditer(text):
             primitives.setdefault(match.group(1), match.group(0))
         for match in MODULE.finditer(text):
-            cells.setdefault(match.group(1), cell_body(match.group(0)))
+            body = cell_body(match.group(0))
+            if args.clock_to_q:
+                body = delay_outputs(match.group(1), body, args.clock_to_q)
+            cells.setdefault(match.group(1), body)
 
     # Physical-only cells
     empty = ["TAPCELL", "FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]

@@ -33,7 +33,9 @@ mkdir -p "$work"
 echo "scan shift: $netlist, chains from $report, work in $work"
 
 # Cell models
-python3 scripts/gate_cells.py "$work/asap7_cells.v" || fail "cell models not written"
+# Flip-flop outputs 10 ps after the clock edge, against races in the
+# zero-delay clock tree
+python3 scripts/gate_cells.py --clock-to-q 0.010 "$work/asap7_cells.v" || fail "cell models not written"
 
 # Chains in the netlist against the report
 python3 scripts/scan_chain_trace.py "$netlist" "$report" --out "$work" | tee "$work/trace.log"

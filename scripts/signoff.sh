@@ -28,23 +28,47 @@ step() {
 
 # Sign-off passes here only with SIGNOFF PASS; OPEN means that every miss
 # is on the pending list, which the summary shows as a failed step.
+# SIGNOFF_ARGS passes more options, such as --record.
 signoff_verdict() {
-    signoff run signoff/brisk_pkf.toml -j "$THREADS" | tee "$LOG_DIR/signoff.out"
+    signoff run signoff/brisk_pkf.toml -j "$SIGNOFF_THREADS" ${SIGNOFF_ARGS:-} | tee "$LOG_DIR/signoff.out"
     grep -q '^SIGNOFF PASS' "$LOG_DIR/signoff.out"
+}
+
+# Own scripts on the final database and netlist, one after another
+own_scripts() {
+    passed=0
+    failed=0
+    step final_rules bash scripts/final_rules.sh $FLOW/6_final.odb $FLOW/6_final.spef
+    step final_rules_bad_inputs bash scripts/final_rules_cases.sh $FLOW/6_final.odb $FLOW/6_final.spef
+    step scan_shift bash scripts/scan_shift_sim.sh --report $FLOW/reports/scan_chains.txt $FLOW/6_final.v
+    step reset_xsim bash scripts/reset_xsim.sh $FLOW/6_final.v
+    step gate_bad_inputs bash scripts/gate_bad_inputs.sh $FLOW/6_final.v
+    echo "$passed $failed" > "$LOG_DIR/own_scripts.count"
 }
 
 # Flow from synthesis to the GDS and the views
 step flow make -C flow final
 
-# Sign-off
+# Sign-off, with the own scripts beside it on two of the threads
+if [ "$THREADS" -gt 4 ]; then
+    SIGNOFF_THREADS=$((THREADS - 2))
+else
+    SIGNOFF_THREADS=$THREADS
+fi
+rm -f "$LOG_DIR/own_scripts.count"
+own_scripts > "$LOG_DIR/own_scripts.out" 2>&1 &
+own_pid=$!
 step signoff signoff_verdict
-
-# Own scripts on the final database and netlist
-step final_rules bash scripts/final_rules.sh $FLOW/6_final.odb $FLOW/6_final.spef
-step final_rules_bad_inputs bash scripts/final_rules_cases.sh $FLOW/6_final.odb $FLOW/6_final.spef
-step scan_shift bash scripts/scan_shift_sim.sh --report $FLOW/reports/scan_chains.txt $FLOW/6_final.v
-step reset_xsim bash scripts/reset_xsim.sh $FLOW/6_final.v
-step gate_bad_inputs bash scripts/gate_bad_inputs.sh $FLOW/6_final.v
+wait $own_pid
+cat "$LOG_DIR/own_scripts.out"
+if [ -f "$LOG_DIR/own_scripts.count" ]; then
+    read -r own_passed own_failed < "$LOG_DIR/own_scripts.count"
+    passed=$((passed + own_passed))
+    failed=$((failed + own_failed))
+else
+    echo "FAIL own scripts: no count written"
+    failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
