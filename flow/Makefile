@@ -42,7 +42,7 @@ run_gui = cd $(ROOT) && QT_QPA_PLATFORM=offscreen timeout 7200 $(OPENROAD) -no_i
 # Stages
 # ======================================================================
 
-.PHONY: all synth scan floorplan pdn place cts route-global route finish gds views final \
+.PHONY: all synth scan floorplan pdn place cts route-global route eco finish gds views final \
         grt image check floorplan-cases ci flow-ci floorplan-check clean
 
 all: final
@@ -55,6 +55,7 @@ place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_1_cts.odb
 route-global: $(BUILD)/5_2_grt.odb
 route:     $(BUILD)/5_3_route.odb
+eco:       $(BUILD)/5_4_eco.odb
 finish:    $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 views:     $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).lib)
@@ -101,7 +102,12 @@ $(BUILD)/5_2_grt.odb: $(BUILD)/5_1_cts.odb $(FLOW)/scripts/global_route.tcl $(FL
 $(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt.odb $(FLOW)/scripts/detail_route.tcl $(SETTINGS)
 	$(call run_openroad,detail_route,5_3_route)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_route.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
+# Repair on the extracted routed design; its detailed route routes the
+# whole design again from the updated guides.
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb $(FLOW)/scripts/eco.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+	$(call run_openroad,eco,5_4_eco)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,finish,6_final)
 
 $(BUILD)/6_final_%.lib: $(BUILD)/6_final.odb $(FLOW)/scripts/views.tcl

@@ -137,6 +137,14 @@ set m8_m9_cut_pitch_um     0.114
 set stack_max_jog_um       0.35
 set stack_strap_margin_um  0.3
 
+# Where a strap stops short of the via keep-out, the rails beyond its end
+# reach it by an M5 jog of up to this length. Stacks onto an SRAM's M4
+# supply stripes stand at least this far apart under each strap. Rail
+# segments shorter than this are tied to every strap they cross.
+set stack_end_reach_um     1.2
+set macro_stack_spacing_um 0.25
+set short_rail_um          20.0
+
 # Rows shorter than this are cut, since a strap of each net must cross
 # every rail segment
 set row_min_width_um       8.0
@@ -175,6 +183,14 @@ set setup_margin_ps         5
 set hold_margin_ps          5
 set hold_buffer_percent     30
 set repair_max_passes       4
+
+# Repair on the extracted routed design (eco.tcl): there the parasitics
+# are the router's own, so the margins only cover the small difference
+# between the flow's timing and sign-off's.
+set eco_setup_margin_ps      5
+set eco_hold_margin_ps       8
+set eco_slew_margin_percent  10
+set eco_cap_margin_percent   10
 
 # ======================================================================
 # Routing and finishing

@@ -8,24 +8,7 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    if "$@" >"$LOG_DIR/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
-        tail -n 25 "$LOG_DIR/$name.log" | sed 's/^/    /'
-    fi
-}
+source scripts/steps.sh
 
 # A signoff run passes here when its verdict is PARTIAL or OPEN.
 signoff_step() {
@@ -40,12 +23,19 @@ signoff_step() {
 step model_tests python3 -m pytest -q model
 step cases_current bash -c 'python3 model/gen_cases.py --check'
 
-# Function
-step function signoff_step "$LOG_DIR/function" --only lock,design,bench,coverage,mutants --out build/signoff_function
+# Function, beside the flow: its simulations take about 8 minutes and
+# the quick placement about 14, so that together they take the longer.
+function_lane() {
+    step function signoff_step "$LOG_DIR/function" --only lock,design,bench,coverage,mutants \
+        --out build/signoff_function
+}
+lane_start function function_lane
 
 # Flow through a quick placement, in a build folder of its own
 CI_FLOW=$PWD/build/ci_flow
 step flow_place make -C flow place BUILD="$CI_FLOW" PLACE_QUICK=1
+lane_join function
+
 step early signoff_step "$LOG_DIR/early" --early "$CI_FLOW/4_place.odb" --out build/signoff_early
 step floorplan_check make -C flow check BUILD="$CI_FLOW"
 step floorplan_check_bad_inputs make -C flow floorplan-cases BUILD="$CI_FLOW"

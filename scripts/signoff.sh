@@ -9,22 +9,7 @@ THREADS=${THREADS:-8}
 FLOW=build/flow
 LOG_DIR=build/signoff_logs
 mkdir -p "$LOG_DIR"
-passed=0
-failed=0
-
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    if "$@" >"$LOG_DIR/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
-        tail -n 15 "$LOG_DIR/$name.log" | sed 's/^/    /'
-    fi
-}
+source scripts/steps.sh
 
 # Sign-off passes here only with SIGNOFF PASS; OPEN means that every miss
 # is on the pending list, which the summary shows as a failed step.
@@ -36,14 +21,11 @@ signoff_verdict() {
 
 # Own scripts on the final database and netlist, one after another
 own_scripts() {
-    passed=0
-    failed=0
     step final_rules bash scripts/final_rules.sh $FLOW/6_final.odb $FLOW/6_final.spef
     step final_rules_bad_inputs bash scripts/final_rules_cases.sh $FLOW/6_final.odb $FLOW/6_final.spef
     step scan_shift bash scripts/scan_shift_sim.sh --report $FLOW/reports/scan_chains.txt $FLOW/6_final.v
     step reset_xsim bash scripts/reset_xsim.sh $FLOW/6_final.v
     step gate_bad_inputs bash scripts/gate_bad_inputs.sh $FLOW/6_final.v
-    echo "$passed $failed" > "$LOG_DIR/own_scripts.count"
 }
 
 # Flow from synthesis to the GDS and the views
@@ -55,20 +37,9 @@ if [ "$THREADS" -gt 4 ]; then
 else
     SIGNOFF_THREADS=$THREADS
 fi
-rm -f "$LOG_DIR/own_scripts.count"
-own_scripts > "$LOG_DIR/own_scripts.out" 2>&1 &
-own_pid=$!
+lane_start own_scripts own_scripts
 step signoff signoff_verdict
-wait $own_pid
-cat "$LOG_DIR/own_scripts.out"
-if [ -f "$LOG_DIR/own_scripts.count" ]; then
-    read -r own_passed own_failed < "$LOG_DIR/own_scripts.count"
-    passed=$((passed + own_passed))
-    failed=$((failed + own_failed))
-else
-    echo "FAIL own scripts: no count written"
-    failed=$((failed + 1))
-fi
+lane_join own_scripts
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

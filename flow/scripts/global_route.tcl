@@ -8,12 +8,7 @@ source $flow_dir/scripts/clock_layers.tcl
 open_stage 5_1_cts [list $slow_corner $fast_corner]
 
 set block [ord::get_db_block]
-set_parasitics
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_mode_sdc func
-set_dont_use $synth_dont_use
-apply_placement_padding
+open_clocked_session
 
 # ======================================================================
 # Global route

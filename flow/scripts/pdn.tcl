@@ -89,6 +89,9 @@ set m5_min_length   [expr {round(0.084 * $dbu_per_um)}]
 set via_m5_reach    [half 0.054]
 set m8_spacing      [expr {round(0.040 * $dbu_per_um)}]
 set max_jog         [expr {round($stack_max_jog_um * $dbu_per_um)}]
+set end_reach       [expr {round($stack_end_reach_um * $dbu_per_um)}]
+set macro_spacing   [expr {round($macro_stack_spacing_um * $dbu_per_um)}]
+set short_rail      [expr {round($short_rail_um * $dbu_per_um)}]
 
 set free_m6 [free_tracks M6]
 set free_m7 [free_tracks M7]
@@ -97,8 +100,8 @@ set m6_step [lindex [[$block findTrackGrid [$tech findLayer M6]] getGridPatternY
 # The M6 track for the upper part of a stack from height y, or -1 when
 # no free track within the jog limit and under the M9 strap clears the M8
 # straps. Landing inside a strap of the own net ends the stack on M8.
-proc upper_track {x y net_name strap_low strap_high} {
-    global free_m6 m6_step max_jog pad_m8 m8_spacing m8_straps
+proc upper_track {x y net_name strap_low strap_high max_jog} {
+    global free_m6 m6_step pad_m8 m8_spacing m8_straps
     lassign $pad_m8 half_x half_y
     set first [lsearch -bisect -integer $free_m6 [expr {$y - $max_jog}]]
     set candidates {}
@@ -140,8 +143,12 @@ proc via {swire name x y} {
 # One stack at x from a rail on M2 or a supply pin on M4 at height y, up
 # to an M9 strap that spans strap_low to strap_high
 proc build_stack {swire net_name bottom x y strap_low strap_high} {
+    global max_jog end_reach
+    # A rail beyond the end of its strap (where the strap stops short of
+    # the via keep-out) reaches the strap by a longer M5 jog.
+    set jog [expr {$y < $strap_low || $y > $strap_high ? $end_reach : $max_jog}]
     global pad_m3 pad_m4 pad_m6 pad_m7 pad_m8 m5_half_width m5_min_length via_m5_reach
-    lassign [upper_track $x $y $net_name $strap_low $strap_high] upper landing
+    lassign [upper_track $x $y $net_name $strap_low $strap_high $jog] upper landing
     if {$upper < 0} { return 0 }
 
     set tech [ord::get_db_tech]
@@ -200,6 +207,32 @@ foreach net_name {VDD VSS} {
         lappend columns [list $column $strap_y0 $strap_y1 [lsearch -exact $positions $strap_x0]]
     }
 
+    # Over an SRAM, where no rail or cell needs the tracks, each strap
+    # takes several columns of stacks: the free M7 tracks inside it, at
+    # least macro_spacing apart, from the centre outwards. One column
+    # a strap left the 64x64 register files 3.9% down (run 06).
+    set macro_columns {}
+    foreach strap [boxes_on $net $strap_high] {
+        lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+        set centre [expr {($strap_x0 + $strap_x1) / 2}]
+        set inside [lmap track $free_m7 {
+            expr {$track - $strap_x0 < $stack_margin || $strap_x1 - $track < $stack_margin ? [continue] : $track}
+        }]
+        set taken {}
+        foreach track [lsort -command [list apply {{centre a b} {
+            expr {abs($a - $centre) - abs($b - $centre)}
+        }} $centre] $inside] {
+            set clear 1
+            foreach other $taken {
+                if {abs($other - $track) < $macro_spacing} { set clear 0; break }
+            }
+            if {$clear} { lappend taken $track }
+        }
+        foreach track $taken {
+            lappend macro_columns [list $track $strap_y0 $strap_y1]
+        }
+    }
+
     set built 0
     set missed 0
     set unfed {}
@@ -213,10 +246,16 @@ foreach net_name {VDD VSS} {
         set crossing {}
         foreach column $columns {
             lassign $column x strap_y0 strap_y1 index
-            if {$x < $x0 + $stack_margin || $x > $x1 - $stack_margin || $y < $strap_y0 || $y > $strap_y1} continue
+            if {$x < $x0 + $stack_margin || $x > $x1 - $stack_margin} continue
+            if {$y < $strap_y0 - $end_reach || $y > $strap_y1 + $end_reach} continue
             lappend crossing [list $x [expr {($index + $parity) % 2}] $strap_y0 $strap_y1]
         }
-        set chosen [lmap place $crossing { expr {[lindex $place 1] ? [continue] : $place} }]
+        # Short rail segments, between macros, are tied to every strap
+        if {$x1 - $x0 < $short_rail} {
+            set chosen $crossing
+        } else {
+            set chosen [lmap place $crossing { expr {[lindex $place 1] ? [continue] : $place} }]
+        }
         if {$chosen eq {} && $crossing ne {}} { set chosen [list [lindex $crossing 0]] }
         set fed 0
         foreach place $chosen {
@@ -241,7 +280,7 @@ foreach net_name {VDD VSS} {
                 lassign $shape layer rect
                 if {[$layer getName] ne "M4"} continue
                 set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
-                foreach column $columns {
+                foreach column $macro_columns {
                     lassign $column x strap_y0 strap_y1
                     if {$x < [$rect xMin] + $stack_margin || $x > [$rect xMax] - $stack_margin} continue
                     if {$y < $strap_y0 || $y > $strap_y1} continue

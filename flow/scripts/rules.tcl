@@ -104,3 +104,15 @@ proc reserve_tracks {} {
         puts "$layer_name: $count reserved tracks"
     }
 }
+
+# A session on a database with its clock tree built: estimates, the
+# functional constraints with propagated clocks, the repair's cell list
+# and the placement padding
+proc open_clocked_session {} {
+    set_parasitics
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_mode_sdc func
+    set_dont_use $::synth_dont_use
+    apply_placement_padding
+}

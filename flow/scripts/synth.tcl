@@ -31,6 +31,18 @@ hierarchy -check -top $design_top
 # Immediate assertions are for simulation; they have no gates.
 chformal -remove
 
+# Arrays of registers become registers before the coarse passes, which
+# would otherwise pack the words of an array written at constant indices
+# into a few wide memory words: the flops were then named by the packed
+# word and bit (stage_mean_square[1][250]), not by the RTL's element and
+# bit (stage_mean_square[24][26]), and a comparison with the RTL by name
+# paired registers of different meaning.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # ======================================================================
 # Coarse synthesis, units kept apart
 # ======================================================================

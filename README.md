@@ -19,7 +19,16 @@ the clock tree (run 04), global routing (run 05) and detailed routing to the fin
 hand-off views (run 06). Setup and hold still miss, one short through the via keep-out is left, and
 no repair has run on the extracted design yet. The sign-off command has judged the routed database
 in parts, not yet in one whole run. Every sign-off item that cannot pass yet stands in
-signoff/pending, and the RTL is not frozen.
+signoff/pending.
+
+RTL freeze: the RTL is frozen at commit 73666c2, whose last change gave the sequencer's acceptance
+order a reset. Later RTL changes need a reason from a report, a review or a failing test.
+
+Flow changes after the freeze, not yet run through the whole flow: the flops of register arrays
+keep the RTL's element names in synthesis (flow/scripts/synth.tcl), the power grid ties the rails
+beyond the straps' ends at the via keep-out and puts more via stacks on the SRAMs' supply stripes
+(flow/scripts/pdn.tcl), and a repair stage on the extracted routed design (flow/scripts/eco.tcl,
+5_4_eco) stands between detailed route and finishing.
 
 Closed:
 - Specification, interface description and review table with the plan review (R1 to R9) and the
@@ -52,15 +61,16 @@ Open:
   upper strap crosses (run 06); slew and capacitance misses on frame-store nets (run 06).
 - The rule report finds 128 wire shapes of the clock trunk below M6 beyond pin access, where the
   detailed router left the trunk's M6 and M7 guides (run 06). Padding and the reserved tracks pass.
-- The four-state reset simulation fails on the final netlist: m_axis_tvalid and m_axis_tlast stay
-  unknown after reset, through the sequencer's frame order, which has no reset.
-- The scan shift simulation of the final netlist fails six chains, whose outputs come 1 to 6 cycles
-  early, while its trace of the chains passes. A race of the clock-tree buffers in the delay-free
-  model is the likely cause; the bench needs the routed delays before it can judge the chains.
-- RTL changes that the pass calls for, before RTL freeze: a reset for the sequencer's frame order,
-  whose unknown state keeps m_axis_tvalid and m_axis_tlast unknown after reset in the four-state
-  simulation; a balanced boundary count in the ring decoder (-20 ps); earlier enables for the
-  ring-bank clock gates, whose gating checks miss once the branch delays sit behind the gates.
+- The four-state reset simulation fails on the final netlist of run 06: m_axis_tvalid and
+  m_axis_tlast stay unknown after reset, through the sequencer's frame order, which had no reset.
+  The frozen RTL resets it; no final netlist of it has been simulated yet.
+- The scan shift simulation of run 06's final netlist failed six chains in the delay-free model,
+  whose clock-tree buffers let a register take its neighbour's new value on the same edge. With
+  10 ps of clock-to-output delay on every flip-flop (scripts/gate_cells.py --clock-to-q), the same
+  netlist shifts through all 16 chains.
+- Two RTL changes that timing calls for were left out of the freeze: a balanced boundary count in
+  the ring decoder (-20 ps at placement) and earlier enables for the ring-bank clock gates, whose
+  gating checks miss by the core reset's distribution once the branch delays sit behind the gates.
 - Six mutant survivors, which change nothing visible at the ports, and the detect front, which is
   kept out of the mutant draw (signoff/brisk_pkf.toml gives the reason).
 
