@@ -32,3 +32,7 @@ Records:
   and M7, and the start of detailed routing.
 * r06_route.rst: detailed route, fill, extraction, GDS and the timing of the
   routed design.
+* r07_probes.rst: probes on run 06 that decided commit 24c825b: the repair on
+  the extracted design, the IR drop map and the new grid's via stacks, flop
+  names in synthesis and sign-off's rtl check, the scan shift with
+  clock-to-output delay.
