@@ -99,12 +99,15 @@ $(BUILD)/5_2_grt.odb: $(BUILD)/5_1_cts.odb $(FLOW)/scripts/global_route.tcl $(FL
                       $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,global_route,5_2_grt)
 
-$(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt.odb $(FLOW)/scripts/detail_route.tcl $(SETTINGS)
+# Repair on the global-route parasitics, then the detailed route
+$(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt.odb $(FLOW)/scripts/detail_route.tcl $(FLOW)/scripts/eco_round.tcl \
+                       $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,detail_route,5_3_route)
 
-# Repair on the extracted routed design; its detailed route routes the
-# whole design again from the updated guides.
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb $(FLOW)/scripts/eco.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+# Setup repair on the extracted routed design by threshold-voltage swaps,
+# which keep every cell's place and every wire
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb $(FLOW)/scripts/eco.tcl $(FLOW)/scripts/eco_round.tcl \
+                     $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,eco,5_4_eco)
 
 $(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)

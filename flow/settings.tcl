@@ -184,6 +184,13 @@ set hold_margin_ps          5
 set hold_buffer_percent     30
 set repair_max_passes       4
 
+# Repair before the detailed route (detail_route.tcl), on the global-route
+# parasitics of the final clock-trunk guides
+set route_setup_margin_ps    5
+set route_hold_margin_ps     10
+set route_slew_margin_percent 10
+set route_cap_margin_percent  10
+
 # Repair on the extracted routed design (eco.tcl): there the parasitics
 # are the router's own, so the margins only cover the small difference
 # between the flow's timing and sign-off's.

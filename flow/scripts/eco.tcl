@@ -1,138 +1,72 @@
 # ----------------------------------------------------------------------
-# eco.tcl: timing and electrical repair on the extracted routed design
+# eco.tcl: setup repair on the routed database by threshold-voltage swaps
 # ----------------------------------------------------------------------
 #
-# One round: the routed design is extracted, read with its parasitics at
-# both corners, repaired (slew and capacitance, setup, then hold), the new
-# and resized cells are legalized while every other cell stays where it
-# is, the nets whose pins changed lose their wires, and the router routes
-# them again beside the untouched routing.
+# The routed design is extracted and read with its parasitics at both
+# corners; setup misses are repaired by swapping cells to a faster
+# threshold-voltage flavour of the same footprint. The kit's LVT and SLVT
+# cells differ only in their implant layers, so no cell moves and no wire
+# changes: the stage fails if any instance is added or moved, or if any
+# net's pins change. Repair that needs new cells or wires runs in the
+# route stage (detail_route.tcl), where the router routes only the
+# changed nets.
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl
+source $flow_dir/scripts/eco_round.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_3_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco"}]
 open_stage $eco_input [list $slow_corner $fast_corner]
 
 set block [ord::get_db_block]
 open_clocked_session
-
-# ======================================================================
-# Parasitics of the routed design
-# ======================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/$eco_input.spef
-foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $build_dir/$eco_input.spef
-}
+eco_extract $eco_input [list $slow_corner $fast_corner]
 write_timing_summary $report_dir/${eco_output}_before.txt [list $slow_corner $fast_corner]
 puts [exec cat $report_dir/${eco_output}_before.txt]
 
 # ======================================================================
-# Repair
+# Threshold-voltage swaps
 # ======================================================================
 
-# Each instance's master and place, and each net's pins, before the
-# repair: a net is routed again when its pins, or the cells behind them,
-# changed or moved.
-proc instance_key {inst} {
-    return "[[$inst getMaster] getName]@[join [$inst getLocation] ,]@[$inst getOrient]"
-}
+set snapshot [eco_snapshot]
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes $repair_max_passes \
+    -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffering -skip_buffer_removal
 
-proc net_key {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[instance_key $inst]"
-    }
-    return [lsort $pins]
-}
-
-set instances_before [dict create]
-foreach inst [$block getInsts] {
-    dict set instances_before [$inst getName] [instance_key $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets_before [$net getName] [net_key $net]
-}
-
-lassign $route_layers route_low route_high
-set_routing_layers -signal $route_low-$route_high -clock $route_low-$route_high
-global_route -start_incremental
-
-repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_cap_margin_percent
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes $repair_max_passes
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
-
-# Only the new and the resized cells move: every other placed cell is
-# locked while they are legalized.
-set locked {}
+# Every swap must keep the cell's place and the net's pins.
+set swapped 0
+set before [dict get $snapshot instances]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [instance_key $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {![dict exists $before $name]} { error "eco: new instance $name" }
+    lassign [dict get $before $name] key place
+    if {$place ne [eco_place_key $inst]} { error "eco: instance $name moved" }
+    if {$key ne [eco_instance_key $inst]} {
+        set old [lindex [split $key @] 0]
+        set new [[$inst getMaster] getName]
+        regsub {_ASAP7_75t_[A-Z]+$} $old {} old_base
+        regsub {_ASAP7_75t_[A-Z]+$} $new {} new_base
+        if {$old_base ne $new_base} { error "eco: $name changed from $old to $new, not a flavour swap" }
+        incr swapped
     }
 }
-detailed_placement -max_displacement $legalize_displacement_um
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+if {[dict size $before] != [llength [$block getInsts]]} { error "eco: instances were removed" }
+set rewired [eco_changed_nets $snapshot 1]
+if {[llength $rewired] > 0} {
+    error "eco: [llength $rewired] nets changed pins, first [[lindex $rewired 0] getName]"
 }
-check_placement -verbose
+puts "eco: $swapped cells swapped to another threshold-voltage flavour; no net changed"
 
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_key $inst]} {
-        incr changed_cells
-    }
-}
-
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr rerouted
-    }
-}
-puts "eco: $changed_cells cells new, resized or moved; $rerouted nets to route again"
-global_route -end_incremental
-
-# A probe of the repair alone stops here (ECO_PROBE=1), with the worst
-# paths on the extracted parasitics of the untouched nets; the changed
-# nets have none until they are routed.
-if {[info exists ::env(ECO_PROBE)] && $::env(ECO_PROBE)} {
-    write_timing_summary $report_dir/${eco_output}_probe.txt [list $slow_corner $fast_corner]
-    puts [exec cat $report_dir/${eco_output}_probe.txt]
-    sta::redirect_file_begin $report_dir/${eco_output}_probe_timing.txt
-    report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout}
-    sta::redirect_file_end
-    save_stage ${eco_output}_probe
-    exit
-}
-
-# ======================================================================
-# Detailed route of the changed nets
-# ======================================================================
-
-set_thread_count $route_threads
-set_routing_layers -signal $route_low-$route_high
-detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-global_connect
+# The wires are unchanged, so the parasitics read above still hold.
+write_timing_summary $report_dir/${eco_output}_after.txt [list $slow_corner $fast_corner]
+puts [exec cat $report_dir/${eco_output}_after.txt]
+sta::redirect_file_begin $report_dir/${eco_output}_timing.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full_clock_expanded
+sta::redirect_file_end
 save_stage $eco_output
 
-# Timing on the placement estimate of the rerouted nets is not the final
-# figure; 6_final extracts the routed result again.
 set report [open $report_dir/${eco_output}_changes.txt w]
-puts $report "cells new, resized or moved: $changed_cells"
-puts $report "nets routed again: $rerouted"
+puts $report "cells swapped to another threshold-voltage flavour: $swapped"
 puts $report "instances: [llength [$block getInsts]]"
 close $report

@@ -27,8 +27,12 @@ order a reset. Later RTL changes need a reason from a report, a review or a fail
 Flow changes after the freeze, not yet run through the whole flow: the flops of register arrays
 keep the RTL's element names in synthesis (flow/scripts/synth.tcl), the power grid ties the rails
 beyond the straps' ends at the via keep-out and puts more via stacks on the SRAMs' supply stripes
-(flow/scripts/pdn.tcl), and a repair stage on the extracted routed design (flow/scripts/eco.tcl,
-5_4_eco) stands between detailed route and finishing.
+(flow/scripts/pdn.tcl), the route stage repairs slew, capacitance, setup and hold on the
+global-route parasitics before the detailed route (flow/scripts/detail_route.tcl), and an ECO stage
+on the extracted routed database (flow/scripts/eco.tcl, 5_4_eco) repairs setup by
+threshold-voltage swaps that keep every cell's place and every wire. The router routes the whole
+design again whenever it is called, so a repair that adds cells after the route would cost a
+second full route.
 
 Closed:
 - Specification, interface description and review table with the plan review (R1 to R9) and the
