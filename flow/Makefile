@@ -42,7 +42,7 @@ run_gui = cd $(ROOT) && QT_QPA_PLATFORM=offscreen timeout 7200 $(OPENROAD) -no_i
 # Stages
 # ======================================================================
 
-.PHONY: all synth scan floorplan pdn place cts route-global route eco finish gds views final \
+.PHONY: all synth scan floorplan pdn place cts route-global route-repair route eco finish gds views final \
         grt image check floorplan-cases ci flow-ci floorplan-check clean
 
 all: final
@@ -54,6 +54,7 @@ pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_1_cts.odb
 route-global: $(BUILD)/5_2_grt.odb
+route-repair: $(BUILD)/5_3_route_repair.odb
 route:     $(BUILD)/5_3_route.odb
 eco:       $(BUILD)/5_4_eco.odb
 finish:    $(BUILD)/6_final.odb
@@ -100,8 +101,11 @@ $(BUILD)/5_2_grt.odb: $(BUILD)/5_1_cts.odb $(FLOW)/scripts/global_route.tcl $(FL
 	$(call run_openroad,global_route,5_2_grt)
 
 # Repair on the global-route parasitics, then the detailed route
-$(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt.odb $(FLOW)/scripts/detail_route.tcl $(FLOW)/scripts/eco_round.tcl \
-                       $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+$(BUILD)/5_3_route_repair.odb: $(BUILD)/5_2_grt.odb $(FLOW)/scripts/route_repair.tcl \
+                              $(FLOW)/scripts/eco_round.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+	$(call run_openroad,route_repair,5_3_route_repair)
+
+$(BUILD)/5_3_route.odb: $(BUILD)/5_3_route_repair.odb $(FLOW)/scripts/detail_route.tcl $(SETTINGS)
 	$(call run_openroad,detail_route,5_3_route)
 
 # Setup repair on the extracted routed design by threshold-voltage swaps,

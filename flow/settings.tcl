@@ -203,7 +203,7 @@ set eco_cap_margin_percent   10
 # Routing and finishing
 # ======================================================================
 
-set route_threads           10
+set route_threads           14
 set route_end_iteration     40
 set clock_pin_access_um     1.0
 set filler_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------
+# route_repair.tcl: repair on the global-route parasitics
+# ----------------------------------------------------------------------
+#
+# The router routes the whole design again whenever it is called, even in
+# the session of an earlier route: a second call after 39 hold buffers on
+# a small design ran pin access and track assignment on every net (run 08
+# probe). A repair after detailed routing therefore costs a second full
+# route, 1 hour 40 minutes and 48 GB here. The repair that needs new cells
+# runs before the route instead, in a stage of its own on the guides of
+# 5_2_grt, whose clock trunks stand on their final layers (in the
+# global-route session the router holds only the trunk nets by then, and
+# repair crashed, run 05). The ECO stage after the route changes masters
+# only (eco.tcl).
+
+source $::env(FLOW_DIR)/scripts/setup.tcl
+source $flow_dir/scripts/rules.tcl
+source $flow_dir/scripts/eco_round.tcl
+open_stage 5_2_grt [list $slow_corner $fast_corner]
+set block [ord::get_db_block]
+open_clocked_session
+lassign $route_layers route_low route_high
+
+# ======================================================================
+# Repair on the global-route parasitics
+# ======================================================================
+
+estimate_parasitics -global_routing
+write_timing_summary $report_dir/5_3_route_before_repair.txt [list $slow_corner $fast_corner]
+puts [exec cat $report_dir/5_3_route_before_repair.txt]
+
+set snapshot [eco_snapshot]
+set_routing_layers -signal $route_low-$route_high -clock $route_low-$route_high
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin_percent -cap_margin $route_cap_margin_percent
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_passes $repair_max_passes
+repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+eco_legalize $snapshot
+set changed_cells [llength [eco_changed_instances $snapshot]]
+set changed_nets [llength [eco_changed_nets $snapshot]]
+global_route -end_incremental -congestion_report_file $report_dir/5_3_route_repair_congestion.rpt
+puts "route repair: $changed_cells cells new, resized or moved; $changed_nets nets changed"
+
+estimate_parasitics -global_routing
+write_timing_summary $report_dir/5_3_route_after_repair.txt [list $slow_corner $fast_corner]
+puts [exec cat $report_dir/5_3_route_after_repair.txt]
+sta::redirect_file_begin $report_dir/5_3_route_repair_timing.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full_clock_expanded
+sta::redirect_file_end
+
+set report [open $report_dir/5_3_route_repair.txt w]
+puts $report "cells new, resized or moved: $changed_cells"
+puts $report "nets changed: $changed_nets"
+puts $report "instances: [llength [$block getInsts]]"
+close $report
+global_connect
+save_stage 5_3_route_repair
+

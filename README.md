@@ -27,8 +27,8 @@ order a reset. Later RTL changes need a reason from a report, a review or a fail
 Flow changes after the freeze, not yet run through the whole flow: the flops of register arrays
 keep the RTL's element names in synthesis (flow/scripts/synth.tcl), the power grid ties the rails
 beyond the straps' ends at the via keep-out and puts more via stacks on the SRAMs' supply stripes
-(flow/scripts/pdn.tcl), the route stage repairs slew, capacitance, setup and hold on the
-global-route parasitics before the detailed route (flow/scripts/detail_route.tcl), and an ECO stage
+(flow/scripts/pdn.tcl), a stage of its own repairs slew, capacitance, setup and hold on
+the global-route parasitics before the detailed route (flow/scripts/route_repair.tcl), and an ECO stage
 on the extracted routed database (flow/scripts/eco.tcl, 5_4_eco) repairs setup by
 threshold-voltage swaps that keep every cell's place and every wire. The router routes the whole
 design again whenever it is called, so a repair that adds cells after the route would cost a
@@ -129,7 +129,10 @@ leaves out the timing-driven passes, so its timing is not the flow's.
 | `make coverage` | sign-off's coverage check |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement under build/flow |
 | `make cts` | clock tree, balancing, scan chains, port buffers and repair |
-| `make route` | global route with the trunks on M6 and M7, then detailed route |
+| `make route-global` | global route with the trunks on M6 and M7 |
+| `make route-repair` | slew, capacitance, setup and hold repair on the global-route parasitics |
+| `make route` | detailed route of the repaired design |
+| `make eco` | setup repair on the extracted routed database by threshold-voltage swaps |
 | `make final` | fill, final netlist, SPEF, SDC, LEF, GDS and Liberty at SS, TT and FF |
 | `make grt` | global route of the placed design with the congestion by region |
 | `make check` | the floorplan check on the placed database |
