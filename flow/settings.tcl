@@ -108,11 +108,13 @@ set signal_layers {M1 M7}
 set route_layers  {M2 M7}
 set supply_layers {M8 M9}
 
-# Global route capacity held back on every layer for the detailed router,
-# as the kit's own setting. The router's default of 50 congestion
-# iterations ran past an hour on the full netlist, so the congestion
-# picture uses fewer.
-set grt_layer_adjustment      0.25
+# Global route capacity held back for the detailed router. M2 and M3 carry
+# the cells' pin access, so more of them is held back there and the wires
+# move up: on the placed design of run 08, M2 demand fell by 41% and the
+# overflow from 714 to 528 against 0.25 on every layer. The router's
+# default of 50 congestion iterations ran past an hour on the full
+# netlist, so the congestion picture uses fewer.
+set grt_layer_adjustments     {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set grt_congestion_iterations 10
 
 # ======================================================================

@@ -35,7 +35,9 @@ puts "non-default rules taken off $ndr_nets clock nets"
 # share of the upper layers' capacity is left out of the first pass.
 lassign $route_layers route_low route_high
 lassign $clock_trunk_layers trunk_low trunk_high
-set_global_routing_layer_adjustment $route_low-$route_high $grt_layer_adjustment
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $route_low-$route_high -clock $route_low-$route_high
 
 utl::teeStringBegin

@@ -22,7 +22,9 @@ if {$stage ne "4_place"} {
     read_mode_sdc func
     apply_clock_trunk_layers
 }
-set_global_routing_layer_adjustment $route_low-$route_high $grt_layer_adjustment
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $grt_congestion_iterations \

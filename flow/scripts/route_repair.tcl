@@ -31,6 +31,9 @@ puts [exec cat $report_dir/5_3_route_before_repair.txt]
 
 set snapshot [eco_snapshot]
 set_routing_layers -signal $route_low-$route_high -clock $route_low-$route_high
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin_percent -cap_margin $route_cap_margin_percent
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_passes $repair_max_passes
