@@ -533,6 +533,38 @@ its test enable on ``scan_en``) sit on the CA stages, the buffer macros, the
 statistics pipelines, the finalizers, the integrator and the configuration
 registers.
 
+9.4 Clock gates and the core reset
+----------------------------------
+
+A register behind a clock gate loads only when the gate is open, so a gate
+whose registers have a synchronous reset must be open while they are reset. The
+core reset is not taken into any gate enable, because the reset tree would then
+stand in front of an enable pin that is clocked near the clock root. Each such
+gate opens instead on a copy of the core reset, registered on the free-running
+clock beside the gate, and its registers are reset by either the core reset or
+the copy. These gates are listed in the following table.
+
+=====================  ==================  ============================================
+unit                   copies              registers reset behind the gate
+=====================  ==================  ============================================
+``pkf_ring_bank``      one for both sides  touched bits, stage valids, running-sum
+                                           valid, flush flags
+``pkf_stats_front``    one                 stage valids, first and last flags
+``pkf_finalizer``      one                 run state, read credits, stage valids
+``pkf_regs``           one                 ACTIVE_BANK, MIN_PATCH, K_CLIP, SNR
+=====================  ==================  ============================================
+
+The copy follows the core reset one cycle later, so these registers stay in
+reset for one cycle after the rest of the core, with the gate open. Every input
+of such a unit comes from logic that was in reset in the cycle before, so the
+unit has no work in that cycle, and an assertion in each unit checks this. At
+the first edge of a core reset the gate is open only when the unit is busy, and
+an idle unit takes its reset at the next edge. An idle unit presents the same
+valids and flags as a unit in reset. The configuration registers keep their
+old values for that one cycle, while every reader of them is in reset or cannot
+start a frame or an access. Neither cycle is seen at the ports, for a core reset
+of any length and also with ``test_mode`` set.
+
 10 Floorplan
 ============
 
@@ -685,7 +717,8 @@ run               purpose
                   starts under back-pressure until the discard counts saturate
 ``resets``        each reset alone in mid-traffic, an access in the first cycle after
                   each reset ends; a core reset during an access, a core reset
-                  too short for the bridge, a slow core clock, test mode
+                  too short for the bridge, a one-cycle core reset after traffic,
+                  a slow core clock, test mode
 ``backpressure``  long stream back-pressure with reclaim, drops and no-room discards,
                   frames cut by the next one while the stream is stalled
 ``touch_ring``    a map in which rows just touch a ring

@@ -52,11 +52,24 @@ module pkf_finalizer #(
   // Clock gate
   // ----------------------------------------------------------------------
 
+  // The gate opens on a copy of the core reset registered beside it, to
+  // keep the reset tree out of the enable path. The registers behind the
+  // gate take their reset from either, which holds them in reset one cycle
+  // after the core with the gate open.
   logic gated_clk;
   logic gate_enable;
+  logic activity;
   logic active;
+  logic local_reset_n;
+  logic gated_reset_n;
 
-  assign gate_enable = !rst_n || start || active || done;
+  always_ff @(posedge clk) begin
+    local_reset_n <= rst_n;
+  end
+
+  assign gated_reset_n = rst_n && local_reset_n;
+  assign activity      = start || active || done;
+  assign gate_enable   = !local_reset_n || activity;
 
   pkf_clock_gate u_clock_gate (
     .clk       (clk),
@@ -80,7 +93,7 @@ module pkf_finalizer #(
   assign busy   = active;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!gated_reset_n) begin
       active  <= 1'b0;
       done    <= 1'b0;
       written <= '0;
@@ -157,7 +170,7 @@ module pkf_finalizer #(
     assign fill                   = stored[b] - CREDIT_BITS'(take[b]);
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!gated_reset_n) begin
         requested[b] <= '0;
         held[b]      <= '0;
         issued[b]    <= '0;
@@ -224,7 +237,7 @@ module pkf_finalizer #(
 
   for (genvar k = 1; k <= STAGES; k++) begin : g_carry
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!gated_reset_n) begin
         stage_valid[k] <= 1'b0;
       end
       else begin
@@ -492,6 +505,13 @@ module pkf_finalizer #(
   always_ff @(posedge clk) begin
     if (rst_n && start) begin
       assert (!active);
+    end
+  end
+
+  // The extra reset cycle finds the finalizer idle, so it holds back no work
+  always_ff @(posedge clk) begin
+    if (rst_n && !local_reset_n) begin
+      assert (!activity);
     end
   end
 

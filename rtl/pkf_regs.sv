@@ -120,17 +120,30 @@ module pkf_regs (
   // Configuration registers
   // ----------------------------------------------------------------------
 
+  // The gate opens on a copy of the core reset registered beside it, to
+  // keep the reset tree out of the enable path. The registers take their
+  // reset from either, which holds them in reset one cycle after the core
+  // with the gate open. Without that extra reset the open cycle would apply
+  // the last command again, because only the gate qualifies the write.
   logic config_clk;
+  logic local_reset_n;
+  logic config_reset_n;
+
+  always_ff @(posedge clk) begin
+    local_reset_n <= rst_n;
+  end
+
+  assign config_reset_n = rst_n & local_reset_n;
 
   pkf_clock_gate u_config_gate (
     .clk       (clk),
-    .enable    (config_write | !rst_n),
+    .enable    (config_write | !local_reset_n),
     .scan_en   (scan_en),
     .gated_clk (config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (!rst_n) begin
+    if (!config_reset_n) begin
       active_bank <= 2'd0;
       min_patch   <= 2'd1;
       k_clip      <= 8'h30;
@@ -274,6 +287,17 @@ module pkf_regs (
       map_row   <= command_address[7:2];
       map_lane  <= command_address[1:0];
       map_wdata <= command_wdata;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------
+
+  // The extra reset cycle of the configuration finds no write
+  always_ff @(posedge clk) begin
+    if (rst_n && !local_reset_n) begin
+      assert (!config_write);
     end
   end
 

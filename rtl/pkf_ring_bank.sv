@@ -99,6 +99,23 @@ module pkf_ring_bank #(
   assign bg_data_valid  = side_data_valid[1];
   assign bg_data        = side_data[1];
 
+  // ----------------------------------------------------------------------
+  // Reset of the gated registers
+  // ----------------------------------------------------------------------
+
+  // Both gates open on a copy of the core reset registered beside them, to
+  // keep the reset tree out of the enable paths. The registers behind them
+  // take their reset from either, which holds them in reset one cycle after
+  // the core with the gates open.
+  logic local_reset_n;
+  logic gated_reset_n;
+
+  always_ff @(posedge clk) begin
+    local_reset_n <= rst_n;
+  end
+
+  assign gated_reset_n = rst_n && local_reset_n;
+
   for (genvar s = 0; s < 2; s++) begin : g_side
 
     // ----------------------------------------------------------------------
@@ -107,9 +124,11 @@ module pkf_ring_bank #(
 
     logic gated_clk;
     logic gate_enable;
+    logic activity;
     logic active;
 
-    assign gate_enable = !rst_n || side_valid[s] || side_first[s] || side_last[s] || side_read[s] || active;
+    assign activity    = side_valid[s] || side_first[s] || side_last[s] || side_read[s] || active;
+    assign gate_enable = !local_reset_n || activity;
 
     pkf_clock_gate u_clock_gate (
       .clk       (clk),
@@ -157,7 +176,7 @@ module pkf_ring_bank #(
     assign fetch_written = fetch && write_enable && running_key == key;
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!gated_reset_n) begin
         touched        <= '0;
         last_key_valid <= 1'b0;
       end
@@ -220,7 +239,7 @@ module pkf_ring_bank #(
     logic [23:0] square_1;
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!gated_reset_n) begin
         valid_1   <= 1'b0;
         last_1    <= 1'b0;
         change_1  <= 1'b0;
@@ -264,7 +283,7 @@ module pkf_ring_bank #(
     end
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!gated_reset_n) begin
         granted_2 <= 1'b0;
       end
       else begin
@@ -307,7 +326,7 @@ module pkf_ring_bank #(
     logic        flushed;
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!gated_reset_n) begin
         valid_2          <= 1'b0;
         last_2           <= 1'b0;
         change_2         <= 1'b0;
@@ -365,7 +384,7 @@ module pkf_ring_bank #(
     assign write_data    = running_word;
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!gated_reset_n) begin
         running_valid <= 1'b0;
         flush_pending <= 1'b0;
         flushed       <= 1'b0;
@@ -401,6 +420,13 @@ module pkf_ring_bank #(
     always_ff @(posedge clk) begin
       if (rst_n && side_valid[s]) begin
         assert (side_ring[s][1:0] == 2'(BANK));
+      end
+    end
+
+    // The side's extra reset cycle finds it idle, so it holds back no work
+    always_ff @(posedge clk) begin
+      if (rst_n && !local_reset_n) begin
+        assert (!activity);
       end
     end
 

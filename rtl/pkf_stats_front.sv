@@ -53,13 +53,26 @@ module pkf_stats_front #(
   // Clock gate
   // ----------------------------------------------------------------------
 
+  // The gate opens on a copy of the core reset registered beside it, to
+  // keep the reset tree out of the enable path. The pipeline registers take
+  // their reset from either, which holds them in reset one cycle after the
+  // core with the gate open.
   logic gated_clk;
   logic gate_enable;
+  logic activity;
   logic pipeline_busy;
   logic valid_partial;
   logic acc_active;
+  logic local_reset_n;
+  logic gated_reset_n;
 
-  assign gate_enable = !rst_n || beat_valid || pipeline_busy;
+  always_ff @(posedge clk) begin
+    local_reset_n <= rst_n;
+  end
+
+  assign gated_reset_n = rst_n && local_reset_n;
+  assign activity      = beat_valid || pipeline_busy;
+  assign gate_enable   = !local_reset_n || activity;
 
   pkf_clock_gate u_clock_gate (
     .clk       (clk),
@@ -81,7 +94,7 @@ module pkf_stats_front #(
   logic [4:0] ring_1 [16];
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!gated_reset_n) begin
       valid_1 <= 1'b0;
       first_1 <= 1'b0;
       last_1  <= 1'b0;
@@ -137,7 +150,7 @@ module pkf_stats_front #(
   logic       bank_present_2 [4];
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!gated_reset_n) begin
       valid_2 <= 1'b0;
       first_2 <= 1'b0;
       last_2  <= 1'b0;
@@ -204,7 +217,7 @@ module pkf_stats_front #(
     end
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!gated_reset_n) begin
         valid_tree <= 1'b0;
         first_tree <= 1'b0;
         last_tree  <= 1'b0;
@@ -281,7 +294,7 @@ module pkf_stats_front #(
   logic       bank_present_partial [4];
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!gated_reset_n) begin
       valid_partial <= 1'b0;
       first_partial <= 1'b0;
       last_partial  <= 1'b0;
@@ -306,7 +319,7 @@ module pkf_stats_front #(
   // ----------------------------------------------------------------------
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!gated_reset_n) begin
       acc_active <= 1'b0;
       acc_valid  <= '0;
       acc_first  <= 1'b0;
@@ -373,6 +386,17 @@ module pkf_stats_front #(
 
   always_ff @(posedge gated_clk) begin
     acc_half <= half_partial;
+  end
+
+  // ----------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------
+
+  // The extra reset cycle finds the pipeline idle, so it holds back no beat
+  always_ff @(posedge clk) begin
+    if (rst_n && !local_reset_n) begin
+      assert (!activity);
+    end
   end
 
 endmodule

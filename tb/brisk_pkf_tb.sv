@@ -1751,7 +1751,34 @@ module brisk_pkf_tb;
     apb_check(ADDR_ID, ID_VALUE, "ID after a short rst_n");
     apb_check(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after a short rst_n");
 
-    // F: core clock slower than pclk and accesses back to back, so each new
+    // F: a core reset of a single cycle after traffic, with a configuration
+    // written last. The engines are idle then, and the reset must still
+    // clear the configuration, the counters and the frame numbering.
+    write_config(int'(case_params[1][7:0]), int'(case_params[2][7:0]), int'(case_params[4][1:0]),
+                 int'(case_params[3]));
+    send_case_frames(0, 2, 0);
+    drain(6000, 300);
+    write_ctrl(int'(case_banks[0][1:0]) ^ 1, 2);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    note("rst_n low for one cycle after traffic");
+    flush_for_reset();
+    wait_pclk(6);
+    cfg_bank = 0;
+    cfg_min_patch = 1;
+    cfg_k_clip = 'h30;
+    cfg_snr = 'h50;
+    check_config("after a one-cycle rst_n");
+    check_totals("after a one-cycle rst_n");
+    write_config(int'(case_params[1][7:0]), int'(case_params[2][7:0]), int'(case_params[4][1:0]),
+                 int'(case_params[3]));
+    send_case_frames(0, 2, 0);
+    drain(6000, 300);
+    check_totals("traffic after a one-cycle rst_n");
+
+    // G: core clock slower than pclk and accesses back to back, so each new
     // access meets the acknowledge of the one before
     set_core_period(CORE_SLOW_NS);
     wait_clk(2);
@@ -1768,7 +1795,7 @@ module brisk_pkf_tb;
     cfg_snr = 'h43;
     check_config("after the slow core clock");
 
-    // G: with test_mode set the reset synchronizers are bypassed, so a core
+    // H: with test_mode set the reset synchronizers are bypassed, so a core
     // reset acts at the next clock edge. This leaves functional operation.
     write_config(int'(case_params[1][7:0]), int'(case_params[2][7:0]), int'(case_params[4][1:0]),
                  int'(case_params[3]));
