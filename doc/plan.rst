@@ -414,6 +414,9 @@ beat  bits    field
 1     31:0    0
 ====  ======  ======================================================
 
+The type in bits 63:62 of beat 0 is attached where the beat leaves the output
+FIFO or the summary storage, and neither of them stores it.
+
 A frame's records come in the raster order of its peaks, then its summary, and
 frames come in order. Frame numbers are 8 bits, start at 0 after a core reset,
 wrap, and are assigned in order when a frame's ingest completes. The timestamp

@@ -268,11 +268,11 @@ module brisk_pkf #(
 
   logic         frame_summary_write;
   logic [2:0]   frame_summary_slot;
-  logic [41:0]  frame_summary_head;
+  logic [30:0]  frame_summary_head;
   logic [31:0]  frame_summary_tail;
   logic         error_summary_write;
   logic [2:0]   error_summary_slot;
-  logic [41:0]  error_summary_head;
+  logic [39:0]  error_summary_head;
   logic [31:0]  error_summary_tail;
   logic         summary_sent;
 
@@ -963,7 +963,7 @@ module brisk_pkf #(
   // ----------------------------------------------------------------------
 
   logic         record_valid;
-  logic [127:0] record_data;
+  logic [125:0] record_data;
   logic         record_ready;
   logic [4:0]   unused_done_sent;
   logic [2:0]   unused_done_tag;

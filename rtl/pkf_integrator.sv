@@ -32,7 +32,7 @@ module pkf_integrator (
 
   // Records
   output logic         record_valid,
-  output logic [127:0] record_data,
+  output logic [125:0] record_data,
   input  logic         record_ready
 );
 
@@ -541,11 +541,12 @@ module pkf_integrator (
     end
   end
 
-  logic [63:0]  beat_header;
+  logic [61:0]  beat_header;
   logic [63:0]  beat_sums;
-  logic [127:0] record_new;
+  logic [125:0] record_new;
 
-  assign beat_header = {2'b10, frame_number, context_x[result_slot], context_y[result_slot],
+  // Beat 0 without its marker bits, which pkf_record_out adds at the output
+  assign beat_header = {frame_number, context_x[result_slot], context_y[result_slot],
                         context_iteration[result_slot], context_ring[result_slot],
                         usable_count, context_background[result_slot][13:2],
                         context_peak[result_slot]};
@@ -555,7 +556,7 @@ module pkf_integrator (
   assign beat_sums   = {intensity, moment_x[25:7], moment_y};
   assign record_new  = {beat_sums, beat_header};
 
-  logic [127:0] spare_data;
+  logic [125:0] spare_data;
   logic         head_take;
   logic         head_load;
   logic         spare_load;

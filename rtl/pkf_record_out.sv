@@ -8,7 +8,7 @@ module pkf_record_out (
 
   // Records from the integrator
   input  logic         record_valid,
-  input  logic [127:0] record_data,
+  input  logic [125:0] record_data,
   output logic         record_ready,
   input  logic         record_enable,
   output logic         record_push,
@@ -16,11 +16,11 @@ module pkf_record_out (
   // Summary entries, written into their reserved slots
   input  logic         frame_summary_write,
   input  logic [2:0]   frame_summary_slot,
-  input  logic [41:0]  frame_summary_head,
+  input  logic [30:0]  frame_summary_head,
   input  logic [31:0]  frame_summary_tail,
   input  logic         error_summary_write,
   input  logic [2:0]   error_summary_slot,
-  input  logic [41:0]  error_summary_head,
+  input  logic [39:0]  error_summary_head,
   input  logic [31:0]  error_summary_tail,
   output logic         summary_sent,
 
@@ -34,11 +34,17 @@ module pkf_record_out (
   localparam int RECORDS = 8;
   localparam int SLOTS   = 8;
 
+  // Beat 0 gets its marker bits 63:62 here and no register stores them,
+  // because synthesis replaces constant register bits by tie cells.
+  localparam logic [1:0] RECORD_MARKER  = 2'b10;
+  localparam logic [1:0] SUMMARY_MARKER = 2'b11;
+  localparam logic [1:0] ERROR_MARKER   = 2'b01;
+
   // ----------------------------------------------------------------------
   // Record FIFO
   // ----------------------------------------------------------------------
 
-  logic [127:0] record_memory [RECORDS];
+  logic [125:0] record_memory [RECORDS];
   logic [3:0]   record_write_pointer;
   logic [3:0]   record_read_pointer;
   logic         record_full;
@@ -78,7 +84,7 @@ module pkf_record_out (
   // A frame summary leaves only after every record pushed before it was
   // written. The record write pointer of that moment is kept as its mark.
   // An error summary follows the previous frame summary at once.
-  logic [41:0] summary_head [SLOTS];
+  logic [39:0] summary_head [SLOTS];
   logic [31:0] summary_tail [SLOTS];
   logic [3:0]  summary_mark [SLOTS];
   logic        summary_filled [SLOTS];
@@ -115,7 +121,7 @@ module pkf_record_out (
 
   always_ff @(posedge clk) begin
     if (frame_summary_write) begin
-      summary_head[frame_summary_slot]  <= frame_summary_head;
+      summary_head[frame_summary_slot]  <= {frame_summary_head, 9'd0};
       summary_tail[frame_summary_slot]  <= frame_summary_tail;
       summary_mark[frame_summary_slot]  <= record_mark;
       summary_error[frame_summary_slot] <= 1'b0;
@@ -143,12 +149,14 @@ module pkf_record_out (
   logic         beat_last;
   logic         beat_free;
   logic         skid_valid;
-  logic [127:0] record_head;
+  logic [125:0] record_head;
+  logic [1:0]   summary_marker;
 
-  assign record_head  = record_memory[record_read_pointer[2:0]];
-  assign beat_free    = !beat_valid | !skid_valid;
-  assign record_pop   = beat_free & (phase == RECORD_SECOND);
-  assign summary_take = beat_free & (phase == SUMMARY_SECOND);
+  assign record_head    = record_memory[record_read_pointer[2:0]];
+  assign summary_marker = summary_error[summary_pointer] ? ERROR_MARKER : SUMMARY_MARKER;
+  assign beat_free      = !beat_valid | !skid_valid;
+  assign record_pop     = beat_free & (phase == RECORD_SECOND);
+  assign summary_take   = beat_free & (phase == SUMMARY_SECOND);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,7 +190,7 @@ module pkf_record_out (
     if (beat_free) begin
       case (phase)
         RECORD_SECOND: begin
-          beat_data <= record_head[127:64];
+          beat_data <= record_head[125:62];
           beat_last <= 1'b0;
         end
         SUMMARY_SECOND: begin
@@ -190,7 +198,8 @@ module pkf_record_out (
           beat_last <= 1'b1;
         end
         default: begin
-          beat_data <= summary_ready ? {summary_head[summary_pointer], 22'd0} : record_head[63:0];
+          beat_data <= summary_ready ? {summary_marker, summary_head[summary_pointer], 22'd0}
+                                     : {RECORD_MARKER, record_head[61:0]};
           beat_last <= 1'b0;
         end
       endcase

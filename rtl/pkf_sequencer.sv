@@ -96,11 +96,11 @@ module pkf_sequencer (
   // Summaries
   output logic         frame_summary_write,
   output logic [2:0]   frame_summary_slot,
-  output logic [41:0]  frame_summary_head,
+  output logic [30:0]  frame_summary_head,
   output logic [31:0]  frame_summary_tail,
   output logic         error_summary_write,
   output logic [2:0]   error_summary_slot,
-  output logic [41:0]  error_summary_head,
+  output logic [39:0]  error_summary_head,
   output logic [31:0]  error_summary_tail,
   input  logic         summary_sent,
 
@@ -812,10 +812,10 @@ module pkf_sequencer (
 
   always_ff @(posedge clk) begin
     frame_summary_slot <= slot[oldest_frame];
-    frame_summary_head <= {2'b11, number[oldest_frame], found[oldest_frame], fill_sent, fill_dropped, bank[oldest_frame], 9'd0};
+    frame_summary_head <= {number[oldest_frame], found[oldest_frame], fill_sent, fill_dropped, bank[oldest_frame]};
     frame_summary_tail <= timestamp[oldest_frame];
     error_summary_slot <= summary_tail_after;
-    error_summary_head <= {2'b01, frame_number + 8'(complete), malformed_sum, no_room_run};
+    error_summary_head <= {frame_number + 8'(complete), malformed_sum, no_room_run};
     error_summary_tail <= cycle_count;
   end
 

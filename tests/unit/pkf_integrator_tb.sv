@@ -56,7 +56,7 @@ module pkf_integrator_tb;
   logic [7:0]   buf_address;
   logic [255:0] buf_data;
   logic         record_valid;
-  logic [127:0] record_data;
+  logic [125:0] record_data;
   logic         record_ready = 1'b1;
 
   pkf_peak_queue u_queue (
@@ -200,20 +200,26 @@ module pkf_integrator_tb;
   int           frame_received = 0;
   int           ready_mode = 0;
 
+  // The integrator leaves out the record marker, which the output adds, so
+  // it is put back before the comparison.
+  logic [127:0] record_seen;
+
+  assign record_seen = {record_data[125:62], 2'b10, record_data[61:0]};
+
   // Handshakes are taken at the rising edge, ready changes at the falling edge
   always @(posedge clk) begin
     if (rst_n && record_valid && record_ready) begin
       received++;
       frame_received++;
       if (expected.size() == 0) begin
-        $display("ERROR: cycle %0d unexpected record %h", cycle, record_data);
+        $display("ERROR: cycle %0d unexpected record %h", cycle, record_seen);
         errors++;
       end
       else begin
         logic [127:0] want;
         want = expected.pop_front();
-        if (record_data !== want) begin
-          $display("ERROR: cycle %0d record %h expected %h", cycle, record_data, want);
+        if (record_seen !== want) begin
+          $display("ERROR: cycle %0d record %h expected %h", cycle, record_seen, want);
           errors++;
         end
       end
