@@ -85,36 +85,13 @@ proc delay_pin {input count cell} {
     }
 }
 
-# A chain of buffers behind the output of one clock gate. Behind the
-# gate, the chain's nets are leaf nets of the tree and may use every
-# signal layer, where nets in front of a gate belong to the trunk.
-proc delay_output {output count cell} {
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cell]
-    lassign [$output getAvgXY] found x y
-    if {!$found} { lassign [[$output getInst] getLocation] x y }
-    set loads [$output getNet]
-    for {set index 0} {$index < $count} {incr index} {
-        set name   "clkdelay_[incr ::clock_delay_count]"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net    [odb::dbNet_create $block "${name}_net"]
-        $net setSigType CLOCK
-        $output disconnect
-        $output connect $net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $loads
-        set loads $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-    }
-}
-
-# A branch behind a clock gate is delayed at the gate's output, the
-# ungated tree at its root buffer's input.
+# A branch behind a clock gate is delayed at the gate's clock input, so
+# that the gate is clocked later by the same amount and its enable path
+# keeps that time; the ungated tree is delayed at its root buffer's input.
 proc delay_branch {root_name count cell} {
     set inst [[ord::get_db_block] findInst $root_name]
     if {[is_clock_gate $inst]} {
-        delay_output [$inst findITerm GCLK] $count $cell
+        delay_pin [$inst findITerm CLK] $count $cell
     } else {
         delay_pin [$inst findITerm A] $count $cell
     }
