@@ -16,23 +16,38 @@ findings in doc/design_review.rst and the die integration notes in doc/integrati
 
 The block is not signed off. The first full pass has taken the design from synthesis through scan,
 the clock tree (run 04), global routing (run 05) and detailed routing to the final database, GDS and
-hand-off views (run 06). Setup and hold still miss, one short through the via keep-out is left, and
-no repair has run on the extracted design yet. The sign-off command has judged the routed database
-in parts, not yet in one whole run. Every sign-off item that cannot pass yet stands in
-signoff/pending.
+hand-off views (run 06), and the sign-off command has judged that database in parts. A whole
+`make signoff` from a clean clone (run 08, commit ea39ba5 with the frozen RTL) was started and
+reached the route repair before the detailed route in this pass; on the present machine the whole
+flow takes 2.5 to 3 times as long as in runs 01 to 07, so the run is continued from its saved stage
+databases rather than started again. No whole sign-off run has given a verdict yet. Every sign-off
+item that cannot pass yet stands in signoff/pending.
 
-RTL freeze: the RTL is frozen at commit 73666c2, whose last change gave the sequencer's acceptance
-order a reset. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 73666c2, whose last change gave the sequencer's acceptance
+order a reset. Later RTL changes need a reason from a report, a review or a failing test. Two have
+been made since, and run 08 does not contain them:
 
-Flow changes after the freeze, not yet run through the whole flow: the flops of register arrays
-keep the RTL's element names in synthesis (flow/scripts/synth.tcl), the power grid ties the rails
-beyond the straps' ends at the via keep-out and puts more via stacks on the SRAMs' supply stripes
-(flow/scripts/pdn.tcl), a stage of its own repairs slew, capacitance, setup and hold on
-the global-route parasitics before the detailed route (flow/scripts/route_repair.tcl), and an ECO stage
-on the extracted routed database (flow/scripts/eco.tcl, 5_4_eco) repairs setup by
-threshold-voltage swaps that keep every cell's place and every wire. The router routes the whole
-design again whenever it is called, so a repair that adds cells after the route would cost a
-second full route.
+| commit | change | reason |
+|---|---|---|
+| 464ca93 | clock-gate enables of 13 gates from a local register of the core reset | worst setup paths of runs 06 and 07 and of run 08's clock tree, from the core reset register through its tree into the gates' enables |
+| 960dd70 | constant record and summary markers added at the output instead of stored | sign-off's rtl check (run 07 probe): record_memory[0..7][63] has no netlist partner, as synthesis ties the constant bit |
+
+Both keep every port cycle-exact against the frozen RTL on all bench runs and 35 runs with short
+core resets in a side-by-side simulation (not committed), except m_axis_tdata[63] while
+m_axis_tvalid is low. Sign-off's lock, design, bench, coverage and mutant checks pass on them; the
+flow has not been run on them yet.
+
+Flow changes after the freeze: the flops of register arrays keep the RTL's element names in
+synthesis (flow/scripts/synth.tcl); the power grid ties the rails beyond the straps' ends at the via
+keep-out and puts more via stacks on the SRAMs' supply stripes (flow/scripts/pdn.tcl); global
+routing holds back more of M2 and M3 (flow/settings.tcl); a stage of its own repairs slew,
+capacitance and hold on the global-route parasitics before the detailed route
+(flow/scripts/route_repair.tcl); and an ECO stage on the extracted routed database
+(flow/scripts/eco.tcl, 5_4_eco) repairs setup by threshold-voltage swaps that keep every cell's
+place and every wire. The router routes the whole design again whenever it is called, so a repair
+that adds cells after the route would cost a second full route. Run 08 contains all of these. The
+branch balancing that delays a gated branch in front of its gate (flow/scripts/clock_balance.tcl,
+commit 8d0ae49) came after run 08's clock tree; a probe on run 08's placement is in its record.
 
 Closed:
 - Specification, interface description and review table with the plan review (R1 to R9) and the
@@ -56,11 +71,14 @@ Open:
 - The block has about three times the planned cells. The synthesized netlist holds 161,200 logic
   cells against the 150,000 that the size check allows (100,000 planned).
 - Timing after extraction (run 06): setup WNS -66.5 ps at SS, hold WNS -37.2 ps at SS and -30.9 ps
-  at FF. The repair stage on the extracted routed design is the next step.
+  at FF. On run 08's global route, before its repair: setup -131.2 ps at SS, hold -79.5 ps at SS
+  and -66.2 ps at FF. The clock tree needed 13,429 hold buffers (2.1% of the cell area) at the
+  placement estimate.
 - One router violation: a short of one net through the via keep-out on M3 (run 06).
-- Sign-off's rtl check finds 2,956 registers whose next state differs from the RTL in its proof,
-  while the bench passes on the same netlists (run 06); the cause is not found yet. Its DRC deck
-  finds one M3 corner spacing marker (run 06).
+- Sign-off's rtl check found 2,956 registers whose next state differs from the RTL (run 06). With
+  the register names kept in synthesis, 8 were left (run 07 probe), record_memory[0..7][63], whose
+  constant bit synthesis ties; commit 960dd70 stores no constant marker bits, and has not been
+  checked on a netlist yet. The DRC deck finds one M3 corner spacing marker (run 06).
 - Static IR drop of 3.9% on VDD and 4.1% on VSS against 2%, worst beside the via keep-out, which no
   upper strap crosses (run 06); slew and capacitance misses on frame-store nets (run 06).
 - The rule report finds 128 wire shapes of the clock trunk below M6 beyond pin access, where the
@@ -72,9 +90,13 @@ Open:
   whose clock-tree buffers let a register take its neighbour's new value on the same edge. With
   10 ps of clock-to-output delay on every flip-flop (scripts/gate_cells.py --clock-to-q), the same
   netlist shifts through all 16 chains.
-- Two RTL changes that timing calls for were left out of the freeze: a balanced boundary count in
-  the ring decoder (-20 ps at placement) and earlier enables for the ring-bank clock gates, whose
-  gating checks miss by the core reset's distribution once the branch delays sit behind the gates.
+- The clock-gating checks were the worst setup paths of run 08's clock tree (-242.3 ps before
+  repair, -115.3 ps after), because the balancing chains stood behind the gates and clocked each
+  gate 250 to 370 ps ahead of the registers that drive its enable. Commit 8d0ae49 delays the gate
+  instead, and commit 464ca93 takes the core reset out of 13 enables; neither has run through the
+  flow yet. A balanced boundary count in the ring decoder (-20 ps at placement) is still open.
+- A whole `make signoff` takes more than one working session on the present machine (synthesis to
+  global route took 2 hours 40 minutes in run 08, against about 70 minutes before).
 - Six mutant survivors, which change nothing visible at the ports, and the detect front, which is
   kept out of the mutant draw (signoff/brisk_pkf.toml gives the reason).
 
@@ -130,7 +152,7 @@ leaves out the timing-driven passes, so its timing is not the flow's.
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement under build/flow |
 | `make cts` | clock tree, balancing, scan chains, port buffers and repair |
 | `make route-global` | global route with the trunks on M6 and M7 |
-| `make route-repair` | slew, capacitance, setup and hold repair on the global-route parasitics |
+| `make route-repair` | slew, capacitance and hold repair on the global-route parasitics |
 | `make route` | detailed route of the repaired design |
 | `make eco` | setup repair on the extracted routed database by threshold-voltage swaps |
 | `make final` | fill, final netlist, SPEF, SDC, LEF, GDS and Liberty at SS, TT and FF |
