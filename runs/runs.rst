@@ -17,6 +17,7 @@ run  commit      depth     stage reached   WNS (ps)  TNS (ps)   hold    overflow
 04   92b3cd9     5         clock tree      -65.0     -286       -24.0   \-        \-     197,440 instances
 05   f85f4c3     5         global route    -143.9    -4,498     -151.4  484       \-     197,440 instances
 06   329c0d7     5         routed, GDS     -66.5     -1,818     -30.9   \-        1      197,440 instances
+08   3f42a38     5         global route    -131.2    -3,616     -66.2   538       \-     200,718 instances
 ===  ==========  ========  ==============  ========  =========  ======  ========  =====  =============
 
 Records:
@@ -36,3 +37,7 @@ Records:
   the extracted design, the IR drop map and the new grid's via stacks, flop
   names in synthesis and sign-off's rtl check, the scan shift with
   clock-to-output delay.
+* r08_release.rst: the whole make signoff from a clean clone on the frozen
+  RTL, as far as it came, with the probes on its databases: a second detailed
+  route in one session, the global-route layer adjustments, the route repair
+  without setup, and the balancing delay in front of the clock gates.

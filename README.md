@@ -127,6 +127,11 @@ The figures come from the runs named in the table. runs/runs.rst lists every run
 | setup WNS, TNS at SS, extracted | slack at least 0 | -66.5 ps, -1,818 ps | run 06 | 329c0d7 |
 | hold WNS at FF, extracted | slack at least 0 | -30.9 ps | run 06 | 329c0d7 |
 | layout | signed off | routed, not signed off | run 06 | 329c0d7 |
+| placed cells, frozen RTL | about 50,000 planned | 172,987 (SLVT 11.0%, utilization 48.9%) | run 08 | 3f42a38 |
+| setup WNS, TNS at SS, placed | slack at least 0 | -38.2 ps, -236.8 ps | run 08 | 3f42a38 |
+| setup WNS, TNS at SS, clock tree | slack at least 0 | -111.8 ps, -967.2 ps | run 08 | 3f42a38 |
+| hold WNS at FF, clock tree | slack at least 0 | -22.1 ps (13,429 hold buffers) | run 08 | 3f42a38 |
+| global route overflow | none before detailed route | 538 (M3 451) | run 08 | 3f42a38 |
 
 ## Tools
 
