@@ -169,3 +169,17 @@ latest branch mean         622.1 ps              628.8 ps
 The worst paths left in the probe are the core reset's paths into the ring-bank
 gate enables, which commit 464ca93 takes off the reset tree. Neither change is
 in run 08.
+
+Stop
+====
+
+The route repair of commit 3f42a38 ran from 01:54 and was stopped at 01:55 with
+the whole run. Its detailed route would have taken an estimated 2.5 to 3.3
+hours here (iteration 0 alone took 33 minutes on 10 threads of the old
+machine) and the stages after it another 4 hours or more, while commits
+464ca93 (clock-gate enables off the reset tree), 960dd70 (no stored constant
+markers) and 8d0ae49 (balancing delay in front of the gates) make run 08's
+clock-tree timing obsolete: its worst paths are the ones they remove. Run 09
+starts the whole make signoff again from a clean clone of commit dbbd007,
+which holds all of them. Run 08's figures above are the frozen RTL's; none of
+them is a sign-off figure.

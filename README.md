@@ -17,15 +17,17 @@ findings in doc/design_review.rst and the die integration notes in doc/integrati
 The block is not signed off. The first full pass has taken the design from synthesis through scan,
 the clock tree (run 04), global routing (run 05) and detailed routing to the final database, GDS and
 hand-off views (run 06), and the sign-off command has judged that database in parts. A whole
-`make signoff` from a clean clone (run 08, commit ea39ba5 with the frozen RTL) was started and
-reached the route repair before the detailed route in this pass; on the present machine the whole
-flow takes 2.5 to 3 times as long as in runs 01 to 07, so the run is continued from its saved stage
-databases rather than started again. No whole sign-off run has given a verdict yet. Every sign-off
+`make signoff` from a clean clone (run 08, frozen RTL) reached the global route and was stopped in
+its route repair, once the clock-tree probe on its placement and two RTL changes had made its
+timing obsolete. Run 09, the same command on a clean clone of commit dbbd007, has been started and
+has no figures yet. On the present machine the whole flow takes 2.5 to 3 times as long as in runs
+01 to 07, so a whole run spans more than one working session and is continued from its saved stage
+databases. No whole sign-off run has given a verdict yet. Every sign-off
 item that cannot pass yet stands in signoff/pending.
 
 RTL freeze: the RTL was frozen at commit 73666c2, whose last change gave the sequencer's acceptance
 order a reset. Later RTL changes need a reason from a report, a review or a failing test. Two have
-been made since, and run 08 does not contain them:
+been made since; run 08 does not contain them, run 09 does:
 
 | commit | change | reason |
 |---|---|---|
@@ -34,8 +36,8 @@ been made since, and run 08 does not contain them:
 
 Both keep every port cycle-exact against the frozen RTL on all bench runs and 35 runs with short
 core resets in a side-by-side simulation (not committed), except m_axis_tdata[63] while
-m_axis_tvalid is low. Sign-off's lock, design, bench, coverage and mutant checks pass on them; the
-flow has not been run on them yet.
+m_axis_tvalid is low. Sign-off's lock, design, bench, coverage and mutant checks pass on them.
+Run 09 is the first flow run on them.
 
 Flow changes after the freeze: the flops of register arrays keep the RTL's element names in
 synthesis (flow/scripts/synth.tcl); the power grid ties the rails beyond the straps' ends at the via
@@ -45,9 +47,10 @@ capacitance and hold on the global-route parasitics before the detailed route
 (flow/scripts/route_repair.tcl); and an ECO stage on the extracted routed database
 (flow/scripts/eco.tcl, 5_4_eco) repairs setup by threshold-voltage swaps that keep every cell's
 place and every wire. The router routes the whole design again whenever it is called, so a repair
-that adds cells after the route would cost a second full route. Run 08 contains all of these. The
-branch balancing that delays a gated branch in front of its gate (flow/scripts/clock_balance.tcl,
-commit 8d0ae49) came after run 08's clock tree; a probe on run 08's placement is in its record.
+that adds cells after the route would cost a second full route. The branch balancing delays a
+gated branch in front of its gate (flow/scripts/clock_balance.tcl, commit 8d0ae49), which took the
+clock-tree stage's setup from -111.8 to -22.1 ps in a probe on run 08's placement. Run 09 contains
+all of these.
 
 Closed:
 - Specification, interface description and review table with the plan review (R1 to R9) and the
@@ -93,8 +96,8 @@ Open:
 - The clock-gating checks were the worst setup paths of run 08's clock tree (-242.3 ps before
   repair, -115.3 ps after), because the balancing chains stood behind the gates and clocked each
   gate 250 to 370 ps ahead of the registers that drive its enable. Commit 8d0ae49 delays the gate
-  instead, and commit 464ca93 takes the core reset out of 13 enables; neither has run through the
-  flow yet. A balanced boundary count in the ring decoder (-20 ps at placement) is still open.
+  instead, and commit 464ca93 takes the core reset out of 13 enables; run 09 is the first whole
+  run with both. A balanced boundary count in the ring decoder (-20 ps at placement) is still open.
 - A whole `make signoff` takes more than one working session on the present machine (synthesis to
   global route took 2 hours 40 minutes in run 08, against about 70 minutes before).
 - Six mutant survivors, which change nothing visible at the ports, and the detect front, which is
