@@ -186,9 +186,8 @@ set hold_margin_ps          5
 set hold_buffer_percent     30
 set repair_max_passes       4
 
-# Repair before the detailed route (detail_route.tcl), on the global-route
+# Repair before the detailed route (route_repair.tcl), on the global-route
 # parasitics of the final clock-trunk guides
-set route_setup_margin_ps    5
 set route_hold_margin_ps     10
 set route_slew_margin_percent 10
 set route_cap_margin_percent  10

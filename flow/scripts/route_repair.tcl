@@ -22,7 +22,7 @@ open_clocked_session
 lassign $route_layers route_low route_high
 
 # ======================================================================
-# Repair on the global-route parasitics
+# Slew, capacitance and hold repair on the global-route parasitics
 # ======================================================================
 
 estimate_parasitics -global_routing
@@ -35,8 +35,11 @@ foreach {layer adjustment} $grt_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+# Setup is left to the clock-tree stage and to the ECO stage. On run 08's
+# global route, setup repair took the worst slack from -151.4 ps at a
+# clock-gate enable to -262.0 ps at a frame-buffer SRAM data pin, whose
+# rerouted nets crossed the crowded channels.
 repair_design -slew_margin $route_slew_margin_percent -cap_margin $route_cap_margin_percent
-repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_passes $repair_max_passes
 repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 eco_legalize $snapshot
 set changed_cells [llength [eco_changed_instances $snapshot]]
