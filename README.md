@@ -174,3 +174,8 @@ scripts/reset_xsim.sh and scripts/final_rules.sh, with scripts/gate_bad_inputs.s
 scripts/final_rules_cases.sh for their bad inputs. Unit benches of the statistics and detection
 units are in tests/unit (tests/unit/README.rst). build/ may be a link to a folder outside the
 checkout. Every result can be rebuilt from committed files.
+
+Each flow stage saves its database under build/flow, and make starts again from the first stage
+whose database is missing or older than its inputs, so a stopped `make signoff` continues where it
+stopped when it is run again in the same checkout. The detailed route needs about 48 GB of memory
+on the whole design; with less, a swap file is needed.
