@@ -170,6 +170,27 @@ The worst paths left in the probe are the core reset's paths into the ring-bank
 gate enables, which commit 464ca93 takes off the reset tree. Neither change is
 in run 08.
 
+Probe: first detailed-route iteration on the layered global route
+=================================================================
+
+Run 08's global-route database (before any route repair) was detailed-routed
+in a probe on 6 threads, beside run 09's placement, and stopped when the
+machine's memory was full (43 GB for the router). Pin access and track
+assignment took 9 minutes; the first iteration then reached:
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 918723 vertical wires in 12 frboxes and 701844 horizontal wires in 10 frboxes.
+       Completing 20% with 4421 violations.
+       Completing 40% with 7422 violations.
+       Completing 60% with 14531 violations.
+
+60% of the first iteration took 37 minutes, so the whole iteration takes
+about an hour on 6 threads. Run 06 ended its first iteration with 61,580
+violations on the flat 0.25 adjustment; at the same rate this one ends near
+24,000. The iteration was not finished, so the figure is an extrapolation,
+and the later iterations were not reached.
+
 Stop
 ====
 
