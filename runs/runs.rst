@@ -18,6 +18,7 @@ run  commit      depth     stage reached   WNS (ps)  TNS (ps)   hold    overflow
 05   f85f4c3     5         global route    -143.9    -4,498     -151.4  484       \-     197,440 instances
 06   329c0d7     5         routed, GDS     -66.5     -1,818     -30.9   \-        1      197,440 instances
 08   3f42a38     5         global route    -131.2    -3,616     -66.2   538       \-     200,718 instances
+09   dbbd007     5         placement       -53.0     -946.3     \-      \-        \-     173,371, 91,744 um2 core
 ===  ==========  ========  ==============  ========  =========  ======  ========  =====  =============
 
 Records:
@@ -41,3 +42,6 @@ Records:
   RTL, as far as it came, with the probes on its databases: a second detailed
   route in one session, the global-route layer adjustments, the route repair
   without setup, and the balancing delay in front of the clock gates.
+* r09_release.rst: the whole make signoff from a clean clone on the RTL after
+  the freeze, with the balancing delay in front of the gates; the stages that
+  have ended.

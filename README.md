@@ -20,7 +20,7 @@ hand-off views (run 06), and the sign-off command has judged that database in pa
 `make signoff` from a clean clone (run 08, frozen RTL) reached the global route and was stopped in
 its route repair, once the clock-tree probe on its placement and two RTL changes had made its
 timing obsolete. Run 09, the same command on a clean clone of commit dbbd007, has been started and
-has no figures yet. On the present machine the whole flow takes 2.5 to 3 times as long as in runs
+has reached its placement (setup WNS -53.0 ps at SS). On the present machine the whole flow takes 2.5 to 3 times as long as in runs
 01 to 07, so a whole run spans more than one working session and is continued from its saved stage
 databases. No whole sign-off run has given a verdict yet. Every sign-off
 item that cannot pass yet stands in signoff/pending.
@@ -135,6 +135,8 @@ The figures come from the runs named in the table. runs/runs.rst lists every run
 | setup WNS, TNS at SS, clock tree | slack at least 0 | -111.8 ps, -967.2 ps | run 08 | 3f42a38 |
 | hold WNS at FF, clock tree | slack at least 0 | -22.1 ps (13,429 hold buffers) | run 08 | 3f42a38 |
 | global route overflow | none before detailed route | 538 (M3 451) | run 08 | 3f42a38 |
+| placed cells | about 50,000 planned | 173,371 (SLVT 10.9%, utilization 48.9%) | run 09 | dbbd007 |
+| setup WNS, TNS at SS, placed | slack at least 0 | -53.0 ps, -946.3 ps | run 09 | dbbd007 |
 
 ## Tools
 
