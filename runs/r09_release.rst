@@ -28,7 +28,7 @@ setup WNS at SS            -38.2 ps        -53.0 ps
 setup TNS at SS            -236.8 ps       -946.3 ps
 =========================  ==============  ==============
 
-The markers no longer stored took 23 flops. The worst placed paths end in the
+The stored markers that are gone account for 23 fewer flops. The worst placed paths end in the
 clip front's sum-of-squares trees, where run 08's ended in the ingest front's:
 
 .. code-block:: text

@@ -20,9 +20,9 @@ hand-off views (run 06), and the sign-off command has judged that database in pa
 `make signoff` from a clean clone (run 08, frozen RTL) reached the global route and was stopped in
 its route repair, once the clock-tree probe on its placement and two RTL changes had made its
 timing obsolete. Run 09, the same command on a clean clone of commit dbbd007, has been started and
-has reached its placement (setup WNS -53.0 ps at SS). On the present machine the whole flow takes 2.5 to 3 times as long as in runs
-01 to 07, so a whole run spans more than one working session and is continued from its saved stage
-databases. No whole sign-off run has given a verdict yet. Every sign-off
+has reached its placement (setup WNS -53.0 ps at SS). On the present machine the whole flow takes
+2.5 to 3 times as long as in runs 01 to 07, so a whole run spans more than one working session and
+is continued from its saved stage databases. No whole sign-off run has given a verdict yet. Every sign-off
 item that cannot pass yet stands in signoff/pending.
 
 RTL freeze: the RTL was frozen at commit 73666c2, whose last change gave the sequencer's acceptance
