@@ -418,10 +418,36 @@ module pkf_finalizer #(
   assign table_write = stage_valid[STAGES];
   assign upper       = 19'(mean) + 19'(width);
 
+  // A table entry holds {threshold, base} in the background step and
+  // {high, low} in the limits step.
+  localparam int ENTRY = BACKGROUND ? 30 : 20;
+
+  logic [ENTRY-1:0] table_value;
+  logic [ENTRY-1:0] table_row [2][32];
+
+  // Each table row has its own clock gate, so its bits need no enable mux
+  for (genvar set = 0; set < 2; set++) begin : g_table_set
+    for (genvar ring = 0; ring < 32; ring++) begin : g_table_row
+      logic             row_clk;
+      logic [ENTRY-1:0] row;
+
+      pkf_clock_gate u_row_gate (
+        .clk       (clk),
+        .enable    (table_write && run_set == 1'(set) && stage_ring[STAGES] == 5'(ring)),
+        .scan_en   (scan_en),
+        .gated_clk (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        row <= table_value;
+      end
+
+      assign table_row[set][ring] = row;
+    end
+  end
+
   if (BACKGROUND) begin : g_background
 
-    logic [13:0] base_table [2][32];
-    logic [15:0] threshold_table [2][32];
     logic [13:0] base;
     logic [15:0] threshold;
 
@@ -437,27 +463,20 @@ module pkf_finalizer #(
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (table_write) begin
-        base_table[run_set][stage_ring[STAGES]]      <= base;
-        threshold_table[run_set][stage_ring[STAGES]] <= threshold;
-      end
-    end
+    assign table_value = {threshold, base};
 
     // Lane b answers for ring {index, b}
     for (genvar b = 0; b < 4; b++) begin : g_lookup
-      assign lookup_threshold[16 * b +: 16] = threshold_table[lookup_set][{lookup_ring[5 * b + 2 +: 3], 2'(b)}];
+      assign lookup_threshold[16 * b +: 16] = table_row[lookup_set][{lookup_ring[5 * b + 2 +: 3], 2'(b)}][29:14];
     end
 
-    assign peak_background = base_table[peak_set][peak_ring];
+    assign peak_background = table_row[peak_set][peak_ring][13:0];
     assign lookup_lo       = '0;
     assign lookup_hi       = '0;
 
   end
   else begin : g_limits
 
-    logic [9:0]  low_table [2][32];
-    logic [9:0]  high_table [2][32];
     logic [18:0] lower_rounded;
     logic [14:0] upper_level;
     logic [9:0]  low;
@@ -479,17 +498,12 @@ module pkf_finalizer #(
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (table_write) begin
-        low_table[run_set][stage_ring[STAGES]]  <= low;
-        high_table[run_set][stage_ring[STAGES]] <= high;
-      end
-    end
+    assign table_value = {high, low};
 
     // Lane b answers for ring {index, b}
     for (genvar b = 0; b < 4; b++) begin : g_lookup
-      assign lookup_lo[10 * b +: 10] = low_table[lookup_set][{lookup_ring[5 * b + 2 +: 3], 2'(b)}];
-      assign lookup_hi[10 * b +: 10] = high_table[lookup_set][{lookup_ring[5 * b + 2 +: 3], 2'(b)}];
+      assign lookup_lo[10 * b +: 10] = table_row[lookup_set][{lookup_ring[5 * b + 2 +: 3], 2'(b)}][9:0];
+      assign lookup_hi[10 * b +: 10] = table_row[lookup_set][{lookup_ring[5 * b + 2 +: 3], 2'(b)}][19:10];
     end
 
     assign unused_peak      = {peak_set, peak_ring};
