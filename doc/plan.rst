@@ -259,6 +259,14 @@ floor(s x SIGMA / 16)) / 16), 16 bits. The largest THR is (16,383 + 255 x
 and THR = 65,535. A pixel is active when it is unmasked and its full 16-bit
 value is above THR of its ring, and an empty ring has no active pixel.
 
+A finalizer takes one ring per cycle into a pipeline. The two dividers and the
+square root form two result bits per stage, and a ring's table entry is
+written 21 cycles after the ring enters. The done pulse keeps the timing of a
+pipeline with one result bit per stage, 41 cycles after the last ring enters,
+so the frame schedule of section 2 does not depend on the pipeline's depth.
+The entries written before done are not read early, because a limits or
+threshold set is written only while no frame uses it.
+
 6 Detection rules
 =================
 

@@ -34,16 +34,21 @@ module pkf_finalizer #(
   output logic [13:0]  peak_background
 );
 
-  // Stage numbers count from the issue cycle, and the last stage writes the table
-  localparam int E_STEPS      = 24;
-  localparam int M_STEPS      = 14;
-  localparam int ROOT_STEPS   = 14;
-  localparam int SQUARE_STAGE = M_STEPS + 1;
-  localparam int SUM_STAGE    = M_STEPS + 2;
-  localparam int V_STAGE      = E_STEPS + 1;
-  localparam int ROOT_LAST    = V_STAGE + ROOT_STEPS;
+  // Stage numbers count from the issue cycle. Each divider and root stage
+  // forms two result bits, and the result stage writes the table.
+  localparam int E_STAGES     = 12;
+  localparam int M_STAGES     = 7;
+  localparam int ROOT_STAGES  = 7;
+  localparam int SQUARE_STAGE = M_STAGES + 1;
+  localparam int SUM_STAGE    = M_STAGES + 2;
+  localparam int V_STAGE      = E_STAGES + 1;
+  localparam int ROOT_LAST    = V_STAGE + ROOT_STAGES;
   localparam int SCALE_STAGE  = ROOT_LAST + 1;
-  localparam int STAGES       = SCALE_STAGE;
+  localparam int RESULT_STAGE = SCALE_STAGE;
+
+  // Done keeps the timing of a pipeline with one result bit per stage, 40
+  // stages, so the frame schedule is the same as with that pipeline.
+  localparam int STAGES       = 40;
 
   // Each bank may hold this many reads granted but not yet issued
   localparam int CREDITS = 2;
@@ -87,9 +92,10 @@ module pkf_finalizer #(
   logic [7:0] run_scale;
   logic [4:0] written;
   logic       table_write;
+  logic       retire;
   logic       finish;
 
-  assign finish = table_write && written == 5'd31;
+  assign finish = retire && written == 5'd31;
   assign busy   = active;
 
   always_ff @(posedge gated_clk) begin
@@ -106,7 +112,7 @@ module pkf_finalizer #(
         active <= 1'b0;
       end
       done <= finish;
-      if (table_write) begin
+      if (retire) begin
         written <= written + 5'd1;
       end
     end
@@ -212,8 +218,8 @@ module pkf_finalizer #(
   // ----------------------------------------------------------------------
 
   logic        stage_valid [STAGES + 1];
-  logic [4:0]  stage_ring [STAGES + 1];
-  logic        stage_empty [STAGES + 1];
+  logic [4:0]  stage_ring [RESULT_STAGE + 1];
+  logic        stage_empty [RESULT_STAGE + 1];
   logic [63:0] issue_word;
   logic [4:0]  issue_ring;
 
@@ -245,23 +251,25 @@ module pkf_finalizer #(
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      stage_ring[k]  <= stage_ring[k - 1];
-      stage_empty[k] <= stage_empty[k - 1];
+    if (k <= RESULT_STAGE) begin : g_ring
+      always_ff @(posedge gated_clk) begin
+        stage_ring[k]  <= stage_ring[k - 1];
+        stage_empty[k] <= stage_empty[k - 1];
+      end
     end
   end
 
   // ----------------------------------------------------------------------
-  // Dividers: E = floor(16Q/n) and M = floor(16S/n), one bit per stage
+  // Dividers: E = floor(16Q/n) and M = floor(16S/n), two bits per stage
   // ----------------------------------------------------------------------
 
   // A valid word has Q < n * 2^20 and S < n * 2^10, so the first partial
   // remainders, Q[30:20] and S[20:10], are already below n.
-  logic [10:0] stage_divisor [E_STEPS];
-  logic [10:0] e_remainder [E_STEPS + 1];
-  logic [23:0] e_bits [E_STEPS + 1];
-  logic [10:0] m_remainder [M_STEPS + 1];
-  logic [13:0] m_bits [M_STEPS + 1];
+  logic [10:0] stage_divisor [E_STAGES];
+  logic [10:0] e_remainder [E_STAGES + 1];
+  logic [23:0] e_bits [E_STAGES + 1];
+  logic [10:0] m_remainder [M_STAGES + 1];
+  logic [13:0] m_bits [M_STAGES + 1];
 
   always_comb begin
     stage_divisor[0] = issue_word[10:0];
@@ -271,35 +279,48 @@ module pkf_finalizer #(
     m_bits[0]        = {issue_word[20:11], 4'd0};
   end
 
-  for (genvar k = 1; k <= E_STEPS; k++) begin : g_e_divide
+  // One restoring step: the next dividend bit joins the remainder, and the
+  // top bit of the result says whether the divisor was taken out
+  function automatic logic [11:0] divide_step(input logic [10:0] remainder, input logic next_bit,
+                                              input logic [10:0] divisor);
     logic [11:0] trial;
-    logic        fits;
+    trial = {remainder, next_bit};
+    if (trial >= {1'b0, divisor}) begin
+      return {1'b1, 11'(trial - {1'b0, divisor})};
+    end
+    return {1'b0, trial[10:0]};
+  endfunction
 
-    assign trial = {e_remainder[k - 1], e_bits[k - 1][23]};
-    assign fits  = trial >= {1'b0, stage_divisor[k - 1]};
+  // Both dividers share the divisor, and M ends after its first stages
+  for (genvar k = 1; k <= E_STAGES; k++) begin : g_divide
+    logic [11:0] e_first;
+    logic [11:0] e_second;
+
+    assign e_first  = divide_step(e_remainder[k - 1], e_bits[k - 1][23], stage_divisor[k - 1]);
+    assign e_second = divide_step(e_first[10:0], e_bits[k - 1][22], stage_divisor[k - 1]);
 
     always_ff @(posedge gated_clk) begin
-      e_remainder[k] <= fits ? 11'(trial - {1'b0, stage_divisor[k - 1]}) : trial[10:0];
-      e_bits[k]      <= {e_bits[k - 1][22:0], fits};
+      e_remainder[k] <= e_second[10:0];
+      e_bits[k]      <= {e_bits[k - 1][21:0], e_first[11], e_second[11]};
     end
 
-    if (k < E_STEPS) begin : g_divisor
+    if (k <= M_STAGES) begin : g_mean_bits
+      logic [11:0] m_first;
+      logic [11:0] m_second;
+
+      assign m_first  = divide_step(m_remainder[k - 1], m_bits[k - 1][13], stage_divisor[k - 1]);
+      assign m_second = divide_step(m_first[10:0], m_bits[k - 1][12], stage_divisor[k - 1]);
+
+      always_ff @(posedge gated_clk) begin
+        m_remainder[k] <= m_second[10:0];
+        m_bits[k]      <= {m_bits[k - 1][11:0], m_first[11], m_second[11]};
+      end
+    end
+
+    if (k < E_STAGES) begin : g_divisor
       always_ff @(posedge gated_clk) begin
         stage_divisor[k] <= stage_divisor[k - 1];
       end
-    end
-  end
-
-  for (genvar k = 1; k <= M_STEPS; k++) begin : g_m_divide
-    logic [11:0] trial;
-    logic        fits;
-
-    assign trial = {m_remainder[k - 1], m_bits[k - 1][13]};
-    assign fits  = trial >= {1'b0, stage_divisor[k - 1]};
-
-    always_ff @(posedge gated_clk) begin
-      m_remainder[k] <= fits ? 11'(trial - {1'b0, stage_divisor[k - 1]}) : trial[10:0];
-      m_bits[k]      <= {m_bits[k - 1][12:0], fits};
     end
   end
 
@@ -307,17 +328,17 @@ module pkf_finalizer #(
   // Mean, carried to the end, and its square in two stages
   // ----------------------------------------------------------------------
 
-  logic [13:0] stage_mean [STAGES + 1];
+  logic [13:0] stage_mean [RESULT_STAGE + 1];
   logic [13:0] high_high;
   logic [13:0] high_low;
   logic [13:0] low_low;
   logic [27:0] stage_mean_square [V_STAGE];
 
   always_comb begin
-    stage_mean[M_STEPS] = m_bits[M_STEPS];
+    stage_mean[M_STAGES] = m_bits[M_STAGES];
   end
 
-  for (genvar k = M_STEPS + 1; k <= STAGES; k++) begin : g_mean
+  for (genvar k = M_STAGES + 1; k <= RESULT_STAGE; k++) begin : g_mean
     always_ff @(posedge gated_clk) begin
       stage_mean[k] <= stage_mean[k - 1];
     end
@@ -347,14 +368,14 @@ module pkf_finalizer #(
   logic [28:0] difference;
   logic [27:0] variance;
 
-  assign difference = {1'b0, e_bits[E_STEPS], 4'd0} - {1'b0, stage_mean_square[V_STAGE - 1]};
+  assign difference = {1'b0, e_bits[E_STAGES], 4'd0} - {1'b0, stage_mean_square[V_STAGE - 1]};
 
   always_ff @(posedge gated_clk) begin
     variance <= difference[28] ? 28'd0 : difference[27:0];
   end
 
   // ----------------------------------------------------------------------
-  // Square root, one root bit per stage
+  // Square root, two root bits per stage
   // ----------------------------------------------------------------------
 
   logic [15:0] root_remainder [ROOT_LAST + 1];
@@ -368,25 +389,37 @@ module pkf_finalizer #(
   end
 
   for (genvar k = V_STAGE + 1; k <= ROOT_LAST; k++) begin : g_root
-    // Before this stage the root has k - V_STAGE - 1 bits and the remainder
-    // is at most twice the root, so the bits above are cleared for synthesis.
-    localparam int REMAINDER_BITS = k - V_STAGE + 1;
-    localparam logic [15:0] REMAINDER_MASK = 16'((1 << REMAINDER_BITS) - 1);
+    logic [15:0] remainder [3];
+    logic [13:0] partial [3];
+    logic [27:0] bits [3];
 
-    logic [17:0] trial;
-    logic [17:0] subtrahend;
-    logic        fits;
-    logic [15:0] remainder;
+    assign remainder[0] = root_remainder[k - 1];
+    assign partial[0]   = root[k - 1];
+    assign bits[0]      = root_bits[k - 1];
 
-    assign trial      = {root_remainder[k - 1], root_bits[k - 1][27:26]};
-    assign subtrahend = {2'b00, root[k - 1], 2'b01};
-    assign fits       = trial >= subtrahend;
-    assign remainder  = 16'(fits ? trial - subtrahend : trial) & REMAINDER_MASK;
+    for (genvar step = 0; step < 2; step++) begin : g_step
+      // Before this step the root has 2(k - V_STAGE - 1) + step bits and the
+      // remainder is at most twice the root, so the bits above are cleared
+      // for synthesis.
+      localparam int REMAINDER_BITS = 2 * (k - V_STAGE) + step;
+      localparam logic [15:0] REMAINDER_MASK = 16'((1 << REMAINDER_BITS) - 1);
+
+      logic [17:0] trial;
+      logic [17:0] subtrahend;
+      logic        fits;
+
+      assign trial               = {remainder[step], bits[step][27:26]};
+      assign subtrahend          = {2'b00, partial[step], 2'b01};
+      assign fits                = trial >= subtrahend;
+      assign remainder[step + 1] = 16'(fits ? trial - subtrahend : trial) & REMAINDER_MASK;
+      assign partial[step + 1]   = {partial[step][12:0], fits};
+      assign bits[step + 1]      = {bits[step][25:0], 2'b00};
+    end
 
     always_ff @(posedge gated_clk) begin
-      root_remainder[k] <= remainder;
-      root[k]           <= {root[k - 1][12:0], fits};
-      root_bits[k]      <= {root_bits[k - 1][25:0], 2'b00};
+      root_remainder[k] <= remainder[2];
+      root[k]           <= partial[2];
+      root_bits[k]      <= bits[2];
     end
   end
 
@@ -414,8 +447,9 @@ module pkf_finalizer #(
   // The lane gives the bank, so a lookup ring's low bits are not read
   assign unused_lane_bank = {lookup_ring[16:15], lookup_ring[11:10], lookup_ring[6:5], lookup_ring[1:0]};
 
-  assign mean        = stage_mean[STAGES];
-  assign table_write = stage_valid[STAGES];
+  assign mean        = stage_mean[RESULT_STAGE];
+  assign table_write = stage_valid[RESULT_STAGE];
+  assign retire      = stage_valid[STAGES];
   assign upper       = 19'(mean) + 19'(width);
 
   // A table entry holds {threshold, base} in the background step and
@@ -433,7 +467,7 @@ module pkf_finalizer #(
 
       pkf_clock_gate u_row_gate (
         .clk       (clk),
-        .enable    (table_write && run_set == 1'(set) && stage_ring[STAGES] == 5'(ring)),
+        .enable    (table_write && run_set == 1'(set) && stage_ring[RESULT_STAGE] == 5'(ring)),
         .scan_en   (scan_en),
         .gated_clk (row_clk)
       );
@@ -453,7 +487,7 @@ module pkf_finalizer #(
 
     // Empty ring: no background, and no pixel is ever above the threshold
     always_comb begin
-      if (stage_empty[STAGES]) begin
+      if (stage_empty[RESULT_STAGE]) begin
         base      = 14'd0;
         threshold = 16'hFFFF;
       end
@@ -488,7 +522,7 @@ module pkf_finalizer #(
 
     // LO = ceil((M - W) / 16) or 0, HI = min(floor((M + W) / 16), 1023)
     always_comb begin
-      if (stage_empty[STAGES]) begin
+      if (stage_empty[RESULT_STAGE]) begin
         low  = 10'd1023;
         high = 10'd0;
       end
