@@ -542,7 +542,10 @@ clocks at 10 ns. ``scan_out`` is tied low in the RTL and the chains are
 stitched after placement. Clock gates (``pkf_clock_gate``, the kit's ICG with
 its test enable on ``scan_en``) sit on the CA stages, the buffer macros, the
 statistics pipelines, the finalizers, the integrator and the configuration
-registers.
+registers. Register files that are written one row at a time have a gate per
+row instead of an enable on every bit. These are the peak queue, the map
+history, the finalizer tables, the output FIFO and summary slots, and the
+frame table of the sequencer.
 
 9.4 Clock gates and the core reset
 ----------------------------------

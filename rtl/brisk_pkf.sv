@@ -279,6 +279,7 @@ module brisk_pkf #(
   pkf_sequencer u_sequencer (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
+    .scan_en                  (scan_en),
     .active_bank              (active_bank),
     .min_patch                (min_patch),
     .k_clip                   (k_clip),
@@ -997,6 +998,7 @@ module brisk_pkf #(
   pkf_record_out u_record_out (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .record_valid        (record_valid),
     .record_data         (record_data),
     .record_ready        (record_ready),

@@ -281,10 +281,17 @@ module pkf_detect_front #(
   logic [WORD-1:0] current_word;
   logic            history_write;
 
-  always_ff @(posedge clk) begin
-    if (lookahead_pop) begin
-      current_word <= lookahead_word[lookahead_read];
-    end
+  logic current_clk;
+
+  pkf_clock_gate u_current_gate (
+    .clk       (clk),
+    .enable    (lookahead_pop),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_word <= lookahead_word[lookahead_read];
   end
 
   always_ff @(posedge clk) begin

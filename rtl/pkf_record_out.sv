@@ -5,6 +5,7 @@
 module pkf_record_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Records from the integrator
   input  logic         record_valid,
@@ -71,10 +72,23 @@ module pkf_record_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      record_memory[record_write_pointer[2:0]] <= record_data;
+  // Each record entry has its own clock gate, so its bits need no enable mux
+  for (genvar e = 0; e < RECORDS; e++) begin : g_record
+    logic         entry_clk;
+    logic [125:0] entry;
+
+    pkf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (record_push & (record_write_pointer[2:0] == 3'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= record_data;
     end
+
+    assign record_memory[e] = entry;
   end
 
   // ----------------------------------------------------------------------
@@ -119,18 +133,38 @@ module pkf_record_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_summary_write) begin
-      summary_head[frame_summary_slot]  <= {frame_summary_head, 9'd0};
-      summary_tail[frame_summary_slot]  <= frame_summary_tail;
-      summary_mark[frame_summary_slot]  <= record_mark;
-      summary_error[frame_summary_slot] <= 1'b0;
+  // Slots are clock gated like the record entries. An error summary's slot
+  // also takes the mark, which nothing reads for it.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic        slot_clk;
+    logic        frame_hit;
+    logic        error_hit;
+    logic [39:0] slot_head;
+    logic [31:0] slot_tail;
+    logic [3:0]  slot_mark;
+    logic        slot_error;
+
+    assign frame_hit = frame_summary_write & (frame_summary_slot == 3'(s));
+    assign error_hit = error_summary_write & (error_summary_slot == 3'(s));
+
+    pkf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (frame_hit | error_hit),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_head  <= error_hit ? error_summary_head : {frame_summary_head, 9'd0};
+      slot_tail  <= error_hit ? error_summary_tail : frame_summary_tail;
+      slot_mark  <= record_mark;
+      slot_error <= error_hit;
     end
-    if (error_summary_write) begin
-      summary_head[error_summary_slot]  <= error_summary_head;
-      summary_tail[error_summary_slot]  <= error_summary_tail;
-      summary_error[error_summary_slot] <= 1'b1;
-    end
+
+    assign summary_head[s]  = slot_head;
+    assign summary_tail[s]  = slot_tail;
+    assign summary_mark[s]  = slot_mark;
+    assign summary_error[s] = slot_error;
   end
 
   // ----------------------------------------------------------------------

@@ -401,11 +401,19 @@ module pkf_ring_bank #(
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (valid_2) begin
-        running_key  <= key_2;
-        running_word <= new_word;
-      end
+    // The running sums load through their own gate rather than an enable mux
+    logic running_clk;
+
+    pkf_clock_gate u_running_gate (
+      .clk       (clk),
+      .enable    (valid_2),
+      .scan_en   (scan_en),
+      .gated_clk (running_clk)
+    );
+
+    always_ff @(posedge running_clk) begin
+      running_key  <= key_2;
+      running_word <= new_word;
     end
 
     assign side_flushed[s] = flushed;

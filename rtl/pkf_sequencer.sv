@@ -5,6 +5,7 @@
 module pkf_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Configuration taken at a frame's first beat
   input  logic [1:0]   active_bank,
@@ -502,17 +503,65 @@ module pkf_sequencer (
     accepted_timestamp <= cycle_count;
   end
 
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      serial[accepted_frame]         <= accepted_serial;
-      slot[accepted_frame]           <= accepted_slot;
-      ingest_half_of[accepted_frame] <= accepted_half;
-      bank[accepted_frame]           <= accepted_bank;
-      min_patch_of[accepted_frame]   <= accepted_min_patch;
-      k_clip_of[accepted_frame]      <= accepted_k_clip;
-      snr_of[accepted_frame]         <= accepted_snr;
-      timestamp[accepted_frame]      <= accepted_timestamp;
+  // Fields taken at acceptance and at the end of detection, each frame's
+  // behind its own clock gates
+  for (genvar f = 0; f < BUFFERS; f++) begin : g_frame
+    logic        accept_clk;
+    logic        detect_clk;
+    logic [2:0]  frame_serial;
+    logic [2:0]  frame_slot;
+    logic        frame_half;
+    logic [1:0]  frame_bank;
+    logic [1:0]  frame_min_patch;
+    logic [7:0]  frame_k_clip;
+    logic [7:0]  frame_snr;
+    logic [31:0] frame_timestamp;
+    logic [10:0] frame_found;
+    logic [4:0]  frame_kept;
+
+    pkf_clock_gate u_accept_gate (
+      .clk       (clk),
+      .enable    (accepted & (accepted_frame == 3'(f))),
+      .scan_en   (scan_en),
+      .gated_clk (accept_clk)
+    );
+
+    pkf_clock_gate u_detect_gate (
+      .clk       (clk),
+      .enable    (detect_frame_done & (detect_frame_done_tag == 3'(f))),
+      .scan_en   (scan_en),
+      .gated_clk (detect_clk)
+    );
+
+    always_ff @(posedge accept_clk) begin
+      frame_serial    <= accepted_serial;
+      frame_slot      <= accepted_slot;
+      frame_half      <= accepted_half;
+      frame_bank      <= accepted_bank;
+      frame_min_patch <= accepted_min_patch;
+      frame_k_clip    <= accepted_k_clip;
+      frame_snr       <= accepted_snr;
+      frame_timestamp <= accepted_timestamp;
     end
+
+    always_ff @(posedge detect_clk) begin
+      frame_found <= detect_found;
+      frame_kept  <= detect_kept;
+    end
+
+    assign serial[f]         = frame_serial;
+    assign slot[f]           = frame_slot;
+    assign ingest_half_of[f] = frame_half;
+    assign bank[f]           = frame_bank;
+    assign min_patch_of[f]   = frame_min_patch;
+    assign k_clip_of[f]      = frame_k_clip;
+    assign snr_of[f]         = frame_snr;
+    assign timestamp[f]      = frame_timestamp;
+    assign found[f]          = frame_found;
+    assign kept[f]           = frame_kept;
+  end
+
+  always_ff @(posedge clk) begin
     if (complete) begin
       number[ingest_frame] <= frame_number;
     end
@@ -524,10 +573,6 @@ module pkf_sequencer (
     end
     if (background_go) begin
       threshold_set_of[background_candidate] <= background_new_set;
-    end
-    if (detect_frame_done) begin
-      found[detect_frame_done_tag] <= detect_found;
-      kept[detect_frame_done_tag]  <= detect_kept;
     end
   end
 
