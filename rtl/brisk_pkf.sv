@@ -471,25 +471,44 @@ module brisk_pkf #(
     end
   end
 
+  // Past the frame store only the low ten bits of a pixel and whether it
+  // is at most 1,023 are used.
+  logic [159:0] ingest_values_3;
+  logic [15:0]  ingest_small_3;
+  logic [159:0] clip_values;
+  logic [15:0]  clip_small;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      ingest_values_3[10 * i +: 10] = ingest_pixels_3[16 * i +: 10];
+      ingest_small_3[i]             = (ingest_pixels_3[16 * i + 10 +: 6] == 6'd0);
+      clip_values[10 * i +: 10]     = clip_data[16 * i +: 10];
+      clip_small[i]                 = (clip_data[16 * i + 10 +: 6] == 6'd0);
+    end
+  end
+
   logic         ingest_valid_4;
   logic         ingest_first_4;
   logic         ingest_last_4;
   logic         ingest_half_4;
   logic [1:0]   ingest_word_4;
-  logic [255:0] ingest_pixels_4;
+  logic [159:0] ingest_values_4;
+  logic [15:0]  ingest_small_4;
   logic         ingest_valid_5;
   logic         ingest_first_5;
   logic         ingest_last_5;
   logic         ingest_half_5;
   logic [1:0]   ingest_word_5;
-  logic [255:0] ingest_pixels_5;
+  logic [159:0] ingest_values_5;
+  logic [15:0]  ingest_small_5;
   logic [79:0]  ingest_ring_5;
   logic [15:0]  ingest_masked_5;
   logic         ingest_valid_6;
   logic         ingest_first_6;
   logic         ingest_last_6;
   logic         ingest_half_6;
-  logic [255:0] ingest_pixels_6;
+  logic [159:0] ingest_values_6;
+  logic [15:0]  ingest_small_6;
   logic [79:0]  ingest_ring_6;
   logic [15:0]  ingest_masked_6;
 
@@ -513,16 +532,19 @@ module brisk_pkf #(
     ingest_last_4   <= ingest_last;
     ingest_half_4   <= ingest_half;
     ingest_word_4   <= ingest_index_3[1:0];
-    ingest_pixels_4 <= ingest_pixels_3;
+    ingest_values_4 <= ingest_values_3;
+    ingest_small_4  <= ingest_small_3;
     ingest_first_5  <= ingest_first_4;
     ingest_last_5   <= ingest_last_4;
     ingest_half_5   <= ingest_half_4;
     ingest_word_5   <= ingest_word_4;
-    ingest_pixels_5 <= ingest_pixels_4;
+    ingest_values_5 <= ingest_values_4;
+    ingest_small_5  <= ingest_small_4;
     ingest_first_6  <= ingest_first_5;
     ingest_last_6   <= ingest_last_5;
     ingest_half_6   <= ingest_half_5;
-    ingest_pixels_6 <= ingest_pixels_5;
+    ingest_values_6 <= ingest_values_5;
+    ingest_small_6  <= ingest_small_5;
     ingest_ring_6   <= ingest_ring_5;
     ingest_masked_6 <= ingest_masked_5;
   end
@@ -736,7 +758,8 @@ module brisk_pkf #(
     .beat_first  (ingest_first_6),
     .beat_last   (ingest_last_6),
     .beat_half   (ingest_half_6),
-    .beat_pixels (ingest_pixels_6),
+    .beat_values (ingest_values_6),
+    .beat_small  (ingest_small_6),
     .beat_ring   (ingest_ring_6),
     .beat_masked (ingest_masked_6),
     .limit_ring  (unused_ingest_limit_ring),
@@ -760,7 +783,8 @@ module brisk_pkf #(
     .beat_first  (clip_beat_index == 8'd0),
     .beat_last   (clip_beat_index == 8'd255),
     .beat_half   (clip_pipe_half[2]),
-    .beat_pixels (clip_data),
+    .beat_values (clip_values),
+    .beat_small  (clip_small),
     .beat_ring   (clip_ring),
     .beat_masked (clip_masked),
     .limit_ring  (clip_limit_ring),

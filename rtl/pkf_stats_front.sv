@@ -13,7 +13,8 @@ module pkf_stats_front #(
   input  logic         beat_first,
   input  logic         beat_last,
   input  logic         beat_half,
-  input  logic [255:0] beat_pixels,
+  input  logic [159:0] beat_values,
+  input  logic [15:0]  beat_small,
   input  logic [79:0]  beat_ring,
   input  logic [15:0]  beat_masked,
 
@@ -109,8 +110,8 @@ module pkf_stats_front #(
   always_ff @(posedge gated_clk) begin
     half_1 <= beat_half;
     for (int i = 0; i < 16; i++) begin
-      value_1[i]   <= beat_pixels[16 * i +: 10];
-      counted_1[i] <= !beat_masked[i] && beat_pixels[16 * i + 10 +: 6] == 6'd0;
+      value_1[i]   <= beat_values[10 * i +: 10];
+      counted_1[i] <= !beat_masked[i] && beat_small[i];
       ring_1[i]    <= beat_ring[5 * i +: 5];
     end
   end

@@ -52,6 +52,19 @@ module pkf_stats_path_tb;
   logic         acc_half [2];
   logic [19:0]  limit_ring [2];
 
+  // The fronts take the low ten bits of each pixel and whether it is at most 1,023
+  logic [159:0] beat_values [2];
+  logic [15:0]  beat_small [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 16; i++) begin
+        beat_values[p][10 * i +: 10] = beat_pixels[p][16 * i +: 10];
+        beat_small[p][i]             = (beat_pixels[p][16 * i + 10 +: 6] == 6'd0);
+      end
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_pass
     pkf_ring_decode u_decode (
       .descriptor (beat_descriptor[p]),
@@ -69,7 +82,8 @@ module pkf_stats_path_tb;
     .beat_first  (beat_first[0]),
     .beat_last   (beat_last[0]),
     .beat_half   (beat_half[0]),
-    .beat_pixels (beat_pixels[0]),
+    .beat_values (beat_values[0]),
+    .beat_small  (beat_small[0]),
     .beat_ring   (beat_ring[0]),
     .beat_masked (beat_masked[0]),
     .limit_ring  (limit_ring[0]),
@@ -97,7 +111,8 @@ module pkf_stats_path_tb;
     .beat_first  (beat_first[1]),
     .beat_last   (beat_last[1]),
     .beat_half   (beat_half[1]),
-    .beat_pixels (beat_pixels[1]),
+    .beat_values (beat_values[1]),
+    .beat_small  (beat_small[1]),
     .beat_ring   (beat_ring[1]),
     .beat_masked (beat_masked[1]),
     .limit_ring  (limit_ring[1]),
