@@ -327,16 +327,43 @@ module pkf_integrator (
 
   assign return_x = context_x[meta_slot[READ_LATENCY]];
 
+  // The word is rotated so that the window's first column comes first. The
+  // five window pixels then sit at fixed places, and one shared rotation
+  // replaces a 16-way select for each of them.
+  logic [3:0]  rotation;
+  logic [15:0] by_eight [12];
+  logic [15:0] by_four [8];
+  logic [15:0] by_two [6];
+  logic [15:0] rotated [SPAN];
+
+  assign rotation = 4'(return_x - 6'(REACH));
+
+  // Each level keeps only the pixels that the levels after it can reach
+  always_comb begin
+    for (int p = 0; p < 12; p++) begin
+      by_eight[p] = rotation[3] ? buf_data[16 * ((p + 8) % 16) +: 16] : buf_data[16 * p +: 16];
+    end
+    for (int p = 0; p < 8; p++) begin
+      by_four[p] = rotation[2] ? by_eight[p + 4] : by_eight[p];
+    end
+    for (int p = 0; p < 6; p++) begin
+      by_two[p] = rotation[1] ? by_four[p + 2] : by_four[p];
+    end
+    for (int p = 0; p < SPAN; p++) begin
+      rotated[p] = rotation[0] ? by_two[p + 1] : by_two[p];
+    end
+  end
+
   for (genvar dx = 0; dx < SPAN; dx++) begin : g_pick
-    logic [6:0] column;
+    logic [2:0] word;
     logic       hit;
 
-    assign column = 7'(return_x) + 7'(dx) - 7'(REACH);
-    assign hit    = meta_valid[READ_LATENCY] & !column[6] & (column[5:4] == meta_word[READ_LATENCY]);
+    assign word = 3'((7'(return_x) + 7'(dx) - 7'(REACH)) >> 4);
+    assign hit  = meta_valid[READ_LATENCY] & !word[2] & (word[1:0] == meta_word[READ_LATENCY]);
 
     always_ff @(posedge pipe_clk) begin
       if (hit) begin
-        row_pixel[dx] <= buf_data[16 * column[3:0] +: 16];
+        row_pixel[dx] <= rotated[dx];
       end
     end
   end
