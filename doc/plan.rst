@@ -62,9 +62,9 @@ synthesis at K = 7 gave about 155,000 cells with Yosys's plain mapping, well
 above 50,000, so K = 5 was chosen, the lowest accepted value, which converges
 peaks up to about 4 x 4 pixels. Throughput is the same for any K, and only the
 CA drain in the latency budget changes. At K = 5 the flow's synthesis gives
-about 145,300 logic cells, buffers and ties aside, within the limit of 150,000
+about 146,000 logic cells, buffers and ties aside, within the limit of 150,000
 (1.5 times the planned 100,000). The automaton holds about 13,300 of them, the
-two statistics fronts about 30,700 and the two finalizers about 28,900.
+two statistics fronts about 30,700 and the two finalizers about 29,700.
 
 2 Function and frame schedule
 =============================
@@ -264,7 +264,7 @@ value is above THR of its ring, and an empty ring has no active pixel.
 
 A finalizer takes one ring per cycle into a pipeline. The two dividers and the
 square root form two result bits per stage, and a ring's table entry is
-written 21 cycles after the ring enters. The done pulse keeps the timing of a
+written 23 cycles after the ring enters. The done pulse keeps the timing of a
 pipeline with one result bit per stage, 41 cycles after the last ring enters,
 so the frame schedule of section 2 does not depend on the pipeline's depth.
 The entries written before done are not read early, because a limits or

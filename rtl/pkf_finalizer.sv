@@ -34,17 +34,19 @@ module pkf_finalizer #(
   output logic [13:0]  peak_background
 );
 
-  // Stage numbers count from the issue cycle. Each divider and root stage
-  // forms two result bits, and the result stage writes the table.
+  // Stage numbers count from the issue cycle. The issued word is registered
+  // before the dividers, each divider and root stage forms two result bits,
+  // and the result stage writes the table from a register.
   localparam int E_STAGES     = 12;
   localparam int M_STAGES     = 7;
   localparam int ROOT_STAGES  = 7;
-  localparam int SQUARE_STAGE = M_STAGES + 1;
-  localparam int SUM_STAGE    = M_STAGES + 2;
-  localparam int V_STAGE      = E_STAGES + 1;
+  localparam int MEAN_STAGE   = M_STAGES + 1;
+  localparam int SQUARE_STAGE = MEAN_STAGE + 1;
+  localparam int SUM_STAGE    = MEAN_STAGE + 2;
+  localparam int V_STAGE      = E_STAGES + 2;
   localparam int ROOT_LAST    = V_STAGE + ROOT_STAGES;
   localparam int SCALE_STAGE  = ROOT_LAST + 1;
-  localparam int RESULT_STAGE = SCALE_STAGE;
+  localparam int RESULT_STAGE = SCALE_STAGE + 1;
 
   // Done keeps the timing of a pipeline with one result bit per stage, 40
   // stages, so the frame schedule is the same as with that pipeline.
@@ -271,12 +273,13 @@ module pkf_finalizer #(
   logic [10:0] m_remainder [M_STAGES + 1];
   logic [13:0] m_bits [M_STAGES + 1];
 
-  always_comb begin
-    stage_divisor[0] = issue_word[10:0];
-    e_remainder[0]   = issue_word[62:52];
-    e_bits[0]        = {issue_word[51:32], 4'd0};
-    m_remainder[0]   = issue_word[31:21];
-    m_bits[0]        = {issue_word[20:11], 4'd0};
+  // The bank arbitration and the first divider stage take a cycle each
+  always_ff @(posedge gated_clk) begin
+    stage_divisor[0] <= issue_word[10:0];
+    e_remainder[0]   <= issue_word[62:52];
+    e_bits[0]        <= {issue_word[51:32], 4'd0};
+    m_remainder[0]   <= issue_word[31:21];
+    m_bits[0]        <= {issue_word[20:11], 4'd0};
   end
 
   // One restoring step: the next dividend bit joins the remainder, and the
@@ -328,17 +331,17 @@ module pkf_finalizer #(
   // Mean, carried to the end, and its square in two stages
   // ----------------------------------------------------------------------
 
-  logic [13:0] stage_mean [RESULT_STAGE + 1];
+  logic [13:0] stage_mean [SCALE_STAGE + 1];
   logic [13:0] high_high;
   logic [13:0] high_low;
   logic [13:0] low_low;
   logic [27:0] stage_mean_square [V_STAGE];
 
   always_comb begin
-    stage_mean[M_STAGES] = m_bits[M_STAGES];
+    stage_mean[MEAN_STAGE] = m_bits[M_STAGES];
   end
 
-  for (genvar k = M_STAGES + 1; k <= RESULT_STAGE; k++) begin : g_mean
+  for (genvar k = MEAN_STAGE + 1; k <= SCALE_STAGE; k++) begin : g_mean
     always_ff @(posedge gated_clk) begin
       stage_mean[k] <= stage_mean[k - 1];
     end
@@ -447,7 +450,7 @@ module pkf_finalizer #(
   // The lane gives the bank, so a lookup ring's low bits are not read
   assign unused_lane_bank = {lookup_ring[16:15], lookup_ring[11:10], lookup_ring[6:5], lookup_ring[1:0]};
 
-  assign mean        = stage_mean[RESULT_STAGE];
+  assign mean        = stage_mean[SCALE_STAGE];
   assign table_write = stage_valid[RESULT_STAGE];
   assign retire      = stage_valid[STAGES];
   assign upper       = 19'(mean) + 19'(width);
@@ -487,7 +490,7 @@ module pkf_finalizer #(
 
     // Empty ring: no background, and no pixel is ever above the threshold
     always_comb begin
-      if (stage_empty[RESULT_STAGE]) begin
+      if (stage_empty[SCALE_STAGE]) begin
         base      = 14'd0;
         threshold = 16'hFFFF;
       end
@@ -497,7 +500,9 @@ module pkf_finalizer #(
       end
     end
 
-    assign table_value = {threshold, base};
+    always_ff @(posedge gated_clk) begin
+      table_value <= {threshold, base};
+    end
 
     // Lane b answers for ring {index, b}
     for (genvar b = 0; b < 4; b++) begin : g_lookup
@@ -522,7 +527,7 @@ module pkf_finalizer #(
 
     // LO = ceil((M - W) / 16) or 0, HI = min(floor((M + W) / 16), 1023)
     always_comb begin
-      if (stage_empty[RESULT_STAGE]) begin
+      if (stage_empty[SCALE_STAGE]) begin
         low  = 10'd1023;
         high = 10'd0;
       end
@@ -532,7 +537,9 @@ module pkf_finalizer #(
       end
     end
 
-    assign table_value = {high, low};
+    always_ff @(posedge gated_clk) begin
+      table_value <= {high, low};
+    end
 
     // Lane b answers for ring {index, b}
     for (genvar b = 0; b < 4; b++) begin : g_lookup
