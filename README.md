@@ -26,18 +26,21 @@ is continued from its saved stage databases. No whole sign-off run has given a v
 item that cannot pass yet stands in signoff/pending.
 
 RTL freeze: the RTL was frozen at commit 73666c2, whose last change gave the sequencer's acceptance
-order a reset. Later RTL changes need a reason from a report, a review or a failing test. Two have
-been made since; run 08 does not contain them, run 09 does:
+order a reset. Later RTL changes need a reason from a report, a review or a failing test. Run 08
+contains none of those below, run 09 the first two:
 
 | commit | change | reason |
 |---|---|---|
 | 464ca93 | clock-gate enables of 13 gates from a local register of the core reset | worst setup paths of runs 06 and 07 and of run 08's clock tree, from the core reset register through its tree into the gates' enables |
 | 960dd70 | constant record and summary markers added at the output instead of stored | sign-off's rtl check (run 07 probe): record_memory[0..7][63] has no netlist partner, as synthesis ties the constant bit |
+| 3143aa4 to b59f0d8 | finalizer tables written through a clock gate per row, dividers and square root with two result bits per stage, row clock gates on the output FIFO, summary slots, frame table and running sums, a narrower ingest delay line, one shared rotation for the integrator's window | sign-off's size check: 160,920 logic cells against 150,000; now 146,046 |
 
-Both keep every port cycle-exact against the frozen RTL on all bench runs and 35 runs with short
-core resets in a side-by-side simulation (not committed), except m_axis_tdata[63] while
-m_axis_tvalid is low. Sign-off's lock, design, bench, coverage and mutant checks pass on them.
-Run 09 is the first flow run on them.
+The first two keep every port cycle-exact against the frozen RTL on all bench runs and 35 runs with
+short core resets in a side-by-side simulation (not committed), except m_axis_tdata[63] while
+m_axis_tvalid is low; the size changes keep the AXI-Stream and APB outputs cycle-exact on all
+twelve bench runs in the same kind of comparison. Sign-off's lock, design, bench, coverage and
+mutant checks pass on them. The size changes raise the clock gates from 134 to 297 and have not
+been through the flow yet.
 
 Flow changes after the freeze: the flops of register arrays keep the RTL's element names in
 synthesis (flow/scripts/synth.tcl); the power grid ties the rails beyond the straps' ends at the via
@@ -53,6 +56,8 @@ clock-tree stage's setup from -111.8 to -22.1 ps in a probe on run 08's placemen
 all of these.
 
 Closed:
+- Size: sign-off's size check counts 146,046 logic cells on the flow's synthesis of commit b59f0d8,
+  against 150,000 allowed at automaton depth 5.
 - Specification, interface description and review table with the plan review (R1 to R9) and the
   second review (C1 to C6).
 - Bit-exact Python model with its own tests, and eleven generated cases in tests/cases.
@@ -71,8 +76,6 @@ Closed:
   before the clock tree.
 
 Open:
-- The block has about three times the planned cells. The synthesized netlist holds 161,200 logic
-  cells against the 150,000 that the size check allows (100,000 planned).
 - Timing after extraction (run 06): setup WNS -66.5 ps at SS, hold WNS -37.2 ps at SS and -30.9 ps
   at FF. On run 08's global route, before its repair: setup -131.2 ps at SS, hold -79.5 ps at SS
   and -66.2 ps at FF. The clock tree needed 13,429 hold buffers (2.1% of the cell area) at the
@@ -113,6 +116,7 @@ The figures come from the runs named in the table. runs/runs.rst lists every run
 | frame latency | at most 1,280 cycles | 1,156 | bench workload | 1cf27e7 |
 | automaton depth | 5 to 9, nearest 50,000 cells | 5 | run 01 | 1538866 |
 | synthesized cells | 100,000 planned, 150,000 logic cells at most | 172,008 (161,200 logic) | run 01 | 1538866 |
+| synthesized cells | 100,000 planned, 150,000 logic cells at most | 154,623 (146,046 logic), sign-off's size check on the flow's synthesis, not yet in a flow run | size check | b59f0d8 |
 | placed cells | about 50,000 planned | 171,678 | run 02 | 1cf27e7 |
 | setup WNS, TNS at SS 0.63 V 100 C, placed | slack at least 0 | -21.1 ps, -205.0 ps | run 02 | 1cf27e7 |
 | setup WNS at SS, clock tree | slack at least 0 | -65.0 ps | run 04 | 92b3cd9 |
