@@ -43,3 +43,19 @@ clip front's sum-of-squares trees, where run 08's ended in the ingest front's:
 These trees missed by 14.5 ps at the end of the clock-tree probe on run 08's
 placement, after the gate paths. They are the next RTL timing item; the
 placement difference between the two runs was not traced.
+
+Clock tree
+==========
+
+Branch balancing, with its delays now in front of the gates, added 1,277
+delay buffers in three passes (latest branch mean 643.2 ps at SS). Setup
+before the stage's repair:
+
+.. code-block:: text
+
+       0* |   0 |   0 |   0 |   0 |   0 | +0.0% | -84.802 | -12108.7 | -8393.8 | 304 | u_clip_front.g_bank\[0\].sum_partial\[1\]\[12\]_reg/D
+
+Run 08 started this repair at -242.3 ps on a clock-gate enable. No gate
+enable is among the worst paths now; the largest setup skew left is from
+u_background.local_reset_n (clocked at 715.1 ps) to its gate (363.0 ps),
+whose path is one gate long.
