@@ -58,4 +58,4 @@ before the stage's repair:
 Run 08 started this repair at -242.3 ps on a clock-gate enable. No gate
 enable is among the worst paths now; the largest setup skew left is from
 u_background.local_reset_n (clocked at 715.1 ps) to its gate (363.0 ps),
-whose path is one gate long.
+whose RTL logic is the enable's OR alone.
