@@ -20,7 +20,7 @@ hand-off views (run 06), and the sign-off command has judged that database in pa
 `make signoff` from a clean clone (run 08, frozen RTL) reached the global route and was stopped in
 its route repair, once the clock-tree probe on its placement and two RTL changes had made its
 timing obsolete. Run 09, the same command on a clean clone of commit dbbd007, has been started and
-has reached its placement (setup WNS -53.0 ps at SS). On the present machine the whole flow takes
+has reached its clock-tree stage (placed setup WNS -53.0 ps at SS). On the present machine the whole flow takes
 2.5 to 3 times as long as in runs 01 to 07, so a whole run spans more than one working session and
 is continued from its saved stage databases. No whole sign-off run has given a verdict yet. Every sign-off
 item that cannot pass yet stands in signoff/pending.
@@ -99,8 +99,9 @@ Open:
 - The clock-gating checks were the worst setup paths of run 08's clock tree (-242.3 ps before
   repair, -115.3 ps after), because the balancing chains stood behind the gates and clocked each
   gate 250 to 370 ps ahead of the registers that drive its enable. Commit 8d0ae49 delays the gate
-  instead, and commit 464ca93 takes the core reset out of 13 enables; run 09 is the first whole
-  run with both. A balanced boundary count in the ring decoder (-20 ps at placement) is still open.
+  instead, and commit 464ca93 takes the core reset out of 13 enables. In run 09, which has both,
+  the clock-tree stage's setup repair started at -84.8 ps on a clip-front sum path, with no gate
+  enable among the worst paths. A balanced boundary count in the ring decoder (-20 ps at placement) is still open.
 - A whole `make signoff` takes more than one working session on the present machine (synthesis to
   global route took 2 hours 40 minutes in run 08, against about 70 minutes before).
 - Six mutant survivors, which change nothing visible at the ports, and the detect front, which is
