@@ -59,3 +59,8 @@ Run 08 started this repair at -242.3 ps on a clock-gate enable. No gate
 enable is among the worst paths now; the largest setup skew left is from
 u_background.local_reset_n (clocked at 715.1 ps) to its gate (363.0 ps),
 whose RTL logic is the enable's OR alone.
+
+The repair ended at -48.4 ps on 23 endpoints, all in the statistics fronts'
+sum-of-squares trees (first u_clip_front.g_bank[3].square_partial[1][22]),
+against -115.3 ps on 36 endpoints in run 08. Hold repair followed and had not
+ended when this record was written.
