@@ -45,3 +45,6 @@ Records:
 * r09_release.rst: the whole make signoff from a clean clone on the RTL after
   the freeze, with the balancing delay in front of the gates; the stages that
   have ended.
+* r10_release.rst: the whole make signoff from a clean clone on the RTL after
+  the size changes: routed with no violation, stopped in the ECO stage; the
+  frame-buffer read nets' detours over the north SRAM pair.

@@ -16,13 +16,11 @@ findings in doc/design_review.rst and the die integration notes in doc/integrati
 
 The block is not signed off. The first full pass has taken the design from synthesis through scan,
 the clock tree (run 04), global routing (run 05) and detailed routing to the final database, GDS and
-hand-off views (run 06), and the sign-off command has judged that database in parts. A whole
-`make signoff` from a clean clone (run 08, frozen RTL) reached the global route and was stopped in
-its route repair, once the clock-tree probe on its placement and two RTL changes had made its
-timing obsolete. Run 09, the same command on a clean clone of commit dbbd007, has been started and
-has reached its clock-tree stage (placed setup WNS -53.0 ps at SS). On the present machine the whole flow takes
-2.5 to 3 times as long as in runs 01 to 07, so a whole run spans more than one working session and
-is continued from its saved stage databases. No whole sign-off run has given a verdict yet. Every sign-off
+hand-off views (run 06), and the sign-off command has judged that database in parts. Run 10, a whole `make signoff` on a clean clone of commit 5574e35 (the RTL after
+the size changes), routed the design with no router violation (setup WNS -125.9 ps and hold WNS
+-17.8 ps at FF after extraction), but its ECO stage stopped with a segmentation fault of the
+tool's timing repair at the first threshold-voltage swap, so no final database, GDS or views were
+written (runs/r10_release.rst). No whole sign-off run has given a verdict yet. Every sign-off
 item that cannot pass yet stands in signoff/pending.
 
 RTL freeze: the RTL was frozen at commit 73666c2, whose last change gave the sequencer's acceptance
@@ -102,8 +100,14 @@ Open:
   instead, and commit 464ca93 takes the core reset out of 13 enables. In run 09, which has both,
   the clock-tree stage's setup repair started at -84.8 ps on a clip-front sum path, with no gate
   enable among the worst paths. A balanced boundary count in the ring decoder (-20 ps at placement) is still open.
-- A whole `make signoff` takes more than one working session on the present machine (synthesis to
-  global route took 2 hours 40 minutes in run 08, against about 70 minutes before).
+- The ECO stage (flow/scripts/eco.tcl) stops with a segmentation fault in repair_timing's first
+  threshold-voltage swap on the routed database of run 10, in the global router's database
+  callback. Until it is replaced, `make signoff` ends without a final database.
+- The frame-buffer read nets that cross over the north SRAM pair take detours of up to 745 um in
+  the global route (run 10), because over the macros only M6 runs east to west. They give the
+  worst setup paths from the global route on (-125.9 ps after extraction).
+- A whole `make signoff` took from 11:44 to the ECO stage at 15:50 in run 10, at the machine's
+  earlier pace; on slower machines it spans more than one working session.
 - Six mutant survivors, which change nothing visible at the ports, and the detect front, which is
   kept out of the mutant draw (signoff/brisk_pkf.toml gives the reason).
 
@@ -142,6 +146,13 @@ The figures come from the runs named in the table. runs/runs.rst lists every run
 | global route overflow | none before detailed route | 538 (M3 451) | run 08 | 3f42a38 |
 | placed cells | about 50,000 planned | 173,371 (SLVT 10.9%, utilization 48.9%) | run 09 | dbbd007 |
 | setup WNS, TNS at SS, placed | slack at least 0 | -53.0 ps, -946.3 ps | run 09 | dbbd007 |
+| placed cells | about 50,000 planned | 156,424 (SLVT 11.2%, utilization 48.8%) | run 10 | 5574e35 |
+| setup WNS, TNS at SS, placed | slack at least 0 | -18.5 ps, -57.8 ps | run 10 | 5574e35 |
+| setup WNS at SS, clock tree | slack at least 0 | -9.6 ps | run 10 | 5574e35 |
+| global route overflow | none before detailed route | 9 (M6 8, M2 1) | run 10 | 5574e35 |
+| router violations | none | 0 | run 10 | 5574e35 |
+| setup WNS, TNS at SS, extracted | slack at least 0 | -125.9 ps, -1,548.1 ps | run 10 | 5574e35 |
+| hold WNS at SS, FF, extracted | slack at least 0 | -32.5 ps, -17.8 ps | run 10 | 5574e35 |
 
 ## Tools
 
