@@ -145,8 +145,6 @@ module pkf_stats_front #(
   logic       last_2;
   logic       half_2;
   logic [9:0] value_2 [16];
-  logic       counted_2 [16];
-  logic [1:0] bank_2 [16];
   logic [2:0] bank_index_2 [4];
   logic       bank_present_2 [4];
 
@@ -166,9 +164,7 @@ module pkf_stats_front #(
   always_ff @(posedge gated_clk) begin
     half_2 <= half_1;
     for (int i = 0; i < 16; i++) begin
-      value_2[i]   <= value_1[i];
-      counted_2[i] <= counted_1[i];
-      bank_2[i]    <= ring_1[i][1:0];
+      value_2[i] <= value_1[i];
     end
     for (int b = 0; b < 4; b++) begin
       bank_index_2[b]   <= bank_index_1[b];
@@ -186,8 +182,7 @@ module pkf_stats_front #(
   logic        half_tree;
   logic [9:0]  value_tree [16];
   logic [19:0] square_tree [16];
-  logic        counted_tree [16];
-  logic [1:0]  bank_tree [16];
+  logic [15:0] select_tree [4];
   logic [2:0]  bank_index_tree [4];
   logic        bank_present_tree [4];
 
@@ -206,14 +201,27 @@ module pkf_stats_front #(
       end
     end
 
-    // Stage 3: limits compare, squares
+    // Stage 2: flags for the limits compare
+    logic       counted_2 [16];
+    logic [1:0] bank_2 [16];
+
+    always_ff @(posedge gated_clk) begin
+      for (int i = 0; i < 16; i++) begin
+        counted_2[i] <= counted_1[i];
+        bank_2[i]    <= ring_1[i][1:0];
+      end
+    end
+
+    // Stage 3: limits compare, squares, bank selection
     logic [9:0] low [16];
     logic [9:0] high [16];
+    logic       in_limits [16];
 
     always_comb begin
       for (int i = 0; i < 16; i++) begin
-        low[i]  = bank_low_2[bank_2[i]];
-        high[i] = bank_high_2[bank_2[i]];
+        low[i]       = bank_low_2[bank_2[i]];
+        high[i]      = bank_high_2[bank_2[i]];
+        in_limits[i] = counted_2[i] && value_2[i] >= low[i] && value_2[i] <= high[i];
       end
     end
 
@@ -233,14 +241,15 @@ module pkf_stats_front #(
     always_ff @(posedge gated_clk) begin
       half_tree <= half_2;
       for (int i = 0; i < 16; i++) begin
-        value_tree[i]   <= value_2[i];
-        square_tree[i]  <= square_of(value_2[i]);
-        counted_tree[i] <= counted_2[i] && value_2[i] >= low[i] && value_2[i] <= high[i];
-        bank_tree[i]    <= bank_2[i];
+        value_tree[i]  <= value_2[i];
+        square_tree[i] <= square_of(value_2[i]);
       end
       for (int b = 0; b < 4; b++) begin
         bank_index_tree[b]   <= bank_index_2[b];
         bank_present_tree[b] <= bank_present_2[b];
+        for (int i = 0; i < 16; i++) begin
+          select_tree[b][i] <= in_limits[i] && bank_2[i] == 2'(b);
+        end
       end
     end
 
@@ -261,9 +270,7 @@ module pkf_stats_front #(
       last_tree  = last_2;
       half_tree  = half_2;
       for (int i = 0; i < 16; i++) begin
-        value_tree[i]   = value_2[i];
-        counted_tree[i] = counted_2[i];
-        bank_tree[i]    = bank_2[i];
+        value_tree[i] = value_2[i];
       end
       for (int b = 0; b < 4; b++) begin
         bank_index_tree[b]   = bank_index_2[b];
@@ -271,10 +278,15 @@ module pkf_stats_front #(
       end
     end
 
-    // Squares in stage 2
+    // Squares and bank selection in stage 2
     always_ff @(posedge gated_clk) begin
       for (int i = 0; i < 16; i++) begin
         square_tree[i] <= square_of(value_1[i]);
+      end
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < 16; i++) begin
+          select_tree[b][i] <= counted_1[i] && ring_1[i][1:0] == 2'(b);
+        end
       end
     end
 
@@ -336,8 +348,9 @@ module pkf_stats_front #(
     end
   end
 
+  // The selection of a pixel into its bank is registered one stage ahead,
+  // so that only its gating stands in front of the adder trees.
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic        selected [16];
     logic [9:0]  value_term [16];
     logic [19:0] square_term [16];
     logic [3:0]  count [2];
@@ -349,9 +362,8 @@ module pkf_stats_front #(
 
     always_comb begin
       for (int i = 0; i < 16; i++) begin
-        selected[i]    = counted_tree[i] && bank_tree[i] == 2'(b);
-        value_term[i]  = selected[i] ? value_tree[i] : 10'd0;
-        square_term[i] = selected[i] ? square_tree[i] : 20'd0;
+        value_term[i]  = select_tree[b][i] ? value_tree[i] : 10'd0;
+        square_term[i] = select_tree[b][i] ? square_tree[i] : 20'd0;
       end
     end
 
@@ -362,7 +374,7 @@ module pkf_stats_front #(
         sum[h]    = '0;
         square[h] = '0;
         for (int i = 0; i < 8; i++) begin
-          count[h]  = count[h] + 4'(selected[8 * h + i]);
+          count[h]  = count[h] + 4'(select_tree[b][8 * h + i]);
           sum[h]    = sum[h] + 13'(value_term[8 * h + i]);
           square[h] = square[h] + 23'(square_term[8 * h + i]);
         end
