@@ -32,6 +32,7 @@ contains none of those below, run 09 the first two:
 | 464ca93 | clock-gate enables of 13 gates from a local register of the core reset | worst setup paths of runs 06 and 07 and of run 08's clock tree, from the core reset register through its tree into the gates' enables |
 | 960dd70 | constant record and summary markers added at the output instead of stored | sign-off's rtl check (run 07 probe): record_memory[0..7][63] has no netlist partner, as synthesis ties the constant bit |
 | 3143aa4 to b59f0d8 | finalizer tables written through a clock gate per row, dividers and square root with two result bits per stage, row clock gates on the output FIFO, summary slots, frame table and running sums, a narrower ingest delay line, one shared rotation for the integrator's window | sign-off's size check: 160,920 logic cells against 150,000; now 146,046 |
+| 396ec67 | bank selection of the statistics fronts registered one stage ahead as a mask per bank and pixel, so the bank compare and the limits compare leave the cycle of the bank sums | reports of run 09's placement and clock tree: worst setup paths in the statistics fronts' sum-of-squares trees (-53.0 ps placed, -48.4 ps after the clock tree's repair at SS) |
 
 The first two keep every port cycle-exact against the frozen RTL on all bench runs and 35 runs with
 short core resets in a side-by-side simulation (not committed), except m_axis_tdata[63] while
