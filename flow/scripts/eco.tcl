@@ -29,9 +29,50 @@ puts [exec cat $report_dir/${eco_output}_before.txt]
 # ======================================================================
 
 set snapshot [eco_snapshot]
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes $repair_max_passes \
-    -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_size_down \
-    -skip_buffering -skip_buffer_removal
+
+# repair_timing on this database stops with a segmentation fault in the
+# global router's callback of the first swap (run 10), so the swaps are
+# made here with replace_cell. Each round takes the failing paths at the
+# slow corner and moves every LVT cell on them to its SLVT twin, unless
+# that cell drives a pin within the hold guard at either corner.
+set eco_hold_guard_ps 10
+set swap_rounds 0
+while {$swap_rounds < $repair_max_passes} {
+    incr swap_rounds
+    set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                   -slack_max $eco_setup_margin_ps -scenes $slow_corner]
+    # Paths are read in full before the first swap, which invalidates them.
+    # Their points hold the launch clock's tree too, so only the data path,
+    # from the startpoint on, is taken.
+    set candidates [dict create]
+    foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set in_data 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            if {$name eq $start} { set in_data 1 }
+            if {!$in_data || [get_property $pin direction] ne "output"} continue
+            dict set candidates $name 1
+        }
+    }
+    set round_swaps 0
+    foreach pin_name [dict keys $candidates] {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] == 0} continue
+        set inst [get_cells -of_objects $pin]
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {![string match *_ASAP7_75t_L $master]} continue
+        set twin [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]
+        if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+        set hold_slack [get_property $pin slack_min]
+        if {$hold_slack ne "" && $hold_slack < $eco_hold_guard_ps} continue
+        replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+        incr round_swaps
+    }
+    puts "eco round $swap_rounds: [llength $paths] failing endpoints, $round_swaps cells swapped"
+    if {$round_swaps == 0} break
+}
 
 # Every swap must keep the cell's place and the net's pins.
 set swapped 0
@@ -57,7 +98,11 @@ if {[llength $rewired] > 0} {
 }
 puts "eco: $swapped cells swapped to another threshold-voltage flavour; no net changed"
 
-# The wires are unchanged, so the parasitics read above still hold.
+# The wires are unchanged, so the parasitics read above still hold. The
+# total negative slack kept by the timer after replace_cell was wrong in a
+# probe (-30,610.8 ps with one failing endpoint), so timing is updated in
+# full first.
+sta::find_timing -full_update
 write_timing_summary $report_dir/${eco_output}_after.txt [list $slow_corner $fast_corner]
 puts [exec cat $report_dir/${eco_output}_after.txt]
 sta::redirect_file_begin $report_dir/${eco_output}_timing.txt
