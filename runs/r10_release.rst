@@ -113,7 +113,11 @@ A swap loop with replace_cell in place of repair_timing was tried on the
 route-repair database with placement parasitics (not on the routed one).
 Its first round swapped 20 cells on the 3 failing paths and took the worst
 slack from -9.8 to -5.4 ps, but the total negative slack went from -9.8 to
--30,610.8 ps, which is not understood yet. It is not on main.
+-30,610.8 ps. Only that one endpoint failed in report_checks, and after a full
+timing update (sta::find_timing -full_update) the total was -5.4 ps, so the
+figure was the timer's stale total. The loop, with the full update before its
+summary, is commit c340bd8, and run 10 was resumed from its ECO stage on it at
+18:24.
 
 Not run
 =======

@@ -20,7 +20,8 @@ hand-off views (run 06), and the sign-off command has judged that database in pa
 the size changes), routed the design with no router violation (setup WNS -125.9 ps and hold WNS
 -17.8 ps at FF after extraction), but its ECO stage stopped with a segmentation fault of the
 tool's timing repair at the first threshold-voltage swap, so no final database, GDS or views were
-written (runs/r10_release.rst). No whole sign-off run has given a verdict yet. Every sign-off
+written (runs/r10_release.rst). The run was resumed from that stage with the swaps made by the
+flow's own loop (commit c340bd8). No whole sign-off run has given a verdict yet. Every sign-off
 item that cannot pass yet stands in signoff/pending.
 
 RTL freeze: the RTL was frozen at commit 73666c2, whose last change gave the sequencer's acceptance
@@ -101,9 +102,11 @@ Open:
   instead, and commit 464ca93 takes the core reset out of 13 enables. In run 09, which has both,
   the clock-tree stage's setup repair started at -84.8 ps on a clip-front sum path, with no gate
   enable among the worst paths. A balanced boundary count in the ring decoder (-20 ps at placement) is still open.
-- The ECO stage (flow/scripts/eco.tcl) stops with a segmentation fault in repair_timing's first
-  threshold-voltage swap on the routed database of run 10, in the global router's database
-  callback. Until it is replaced, `make signoff` ends without a final database.
+- The ECO stage stopped with a segmentation fault in repair_timing's first threshold-voltage swap
+  on the routed database of run 10, in the global router's database callback. Commit c340bd8 makes
+  the swaps with replace_cell instead; a probe on the route-repair database swapped 20 cells on
+  the 3 failing paths (-9.8 to -5.4 ps). Run 10 was resumed from its ECO stage on commit c340bd8
+  and has not given a verdict yet.
 - The frame-buffer read nets that cross over the north SRAM pair take detours of up to 745 um in
   the global route (run 10), because over the macros only M6 runs east to west. They give the
   worst setup paths from the global route on (-125.9 ps after extraction).
