@@ -119,9 +119,34 @@ figure was the timer's stale total. The loop, with the full update before its
 summary, is commit c340bd8, and run 10 was resumed from its ECO stage on it at
 18:24.
 
+ECO stage, resumed
+==================
+
+On commit c340bd8 the ECO stage ran four rounds of swaps on the extracted
+routed design:
+
+.. code-block:: text
+
+   eco round 1: 69 failing endpoints, 337 cells swapped
+   eco round 2: 8 failing endpoints, 11 cells swapped
+   eco round 3: 5 failing endpoints, 8 cells swapped
+   eco round 4: 5 failing endpoints, 11 cells swapped
+
+=========================  ==============  ==============
+figure                     before          after
+=========================  ==============  ==============
+setup WNS at SS            -125.9 ps       -117.1 ps
+setup TNS                  -1,548.1 ps     -294.3 ps
+hold WNS at SS             -32.5 ps        -32.5 ps
+hold WNS at FF             -17.8 ps        -17.8 ps
+=========================  ==============  ==============
+
+The five endpoints left are the frame-buffer read nets, whose wire delay no
+swap can mend. Hold is not repaired in this stage.
+
 Not run
 =======
 
-Finish, GDS, views, the sign-off checks that need the final database and the
+At the time of this record: finish, GDS, views, the sign-off checks that need the final database and the
 project's own scripts on the final netlist. The layout picture of this run
 was not made.
