@@ -157,6 +157,7 @@ The figures come from the runs named in the table. runs/runs.rst lists every run
 | router violations | none | 0 | run 10 | 5574e35 |
 | setup WNS, TNS at SS, extracted | slack at least 0 | -125.9 ps, -1,548.1 ps | run 10 | 5574e35 |
 | hold WNS at SS, FF, extracted | slack at least 0 | -32.5 ps, -17.8 ps | run 10 | 5574e35 |
+| setup WNS, TNS at SS, after the ECO swaps | slack at least 0 | -117.1 ps, -294.3 ps (5 endpoints) | run 10 | c340bd8 |
 
 ## Tools
 
