@@ -144,9 +144,34 @@ hold WNS at FF             -17.8 ps        -17.8 ps
 The five endpoints left are the frame-buffer read nets, whose wire delay no
 swap can mend. Hold is not repaired in this stage.
 
+Finish and the rule report
+==========================
+
+The finish stage wrote the final database, GDS, LEF, netlist, SPEF and SDC at
+18:43, and the flow step of make signoff passed (1,168 s for ECO and finish).
+The final report read setup -117.1 ps at SS and hold -17.6 ps at FF.
+
+.. image:: images/r10_final.png
+
+The project's rule report on the final database:
+
+.. code-block:: text
+
+   FAIL clock_trunk_layers 2380 trunk nets, 0 unrouted, 42268 shapes below M6 within 1.0 um of a pin, 2011 beyond, first clkdelay_587_net M3 wire 1.476 um at 224.532 153.576
+   PASS padding            57242 padded cells of 230 masters, 0 with a neighbour within 1 site
+   PASS reserved_tracks    2331 reserved tracks on M6 and M7, 0 without blockage, 0 of 91187 net and 0 of 313902 supply shapes on them
+   PASS slvt_share         10.1% SLVT, 18143 of 180382 cells without taps, fill and decap, at most 35%
+   PASS utilization        51.6% of 87625.9 um2 core, 28000.4 um2 cells and 17242.1 um2 macros, 48% set at the start
+   PASS clock_skew         SS ... clk 34169 register pins 437.6/534.4/629.0 ps, 22 SRAM pins 475.4/496.0/537.4 ps, skew 191.4 ps
+
+The trunk now includes the balancing chains in front of the clock gates
+(commit 8d0ae49), whose short nets the router puts on M3 to M5, so the trunk
+rule fails on 2,011 shapes. Those chains must be kept on M6 and M7 or taken
+out of the trunk's definition with a written reason.
+
 Not run
 =======
 
-At the time of this record: finish, GDS, views, the sign-off checks that need the final database and the
-project's own scripts on the final netlist. The layout picture of this run
-was not made.
+At the time of this record the sign-off run had passed lock, design, size,
+structure, bench, coverage, equiv, placement and mutants and was still
+running; the scan shift and reset simulations had not ended.
