@@ -89,7 +89,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(FLOW)/scripts/pdn.tcl $(SETTINGS)
 	$(call run_openroad,pdn,3_pdn)
 
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(FLOW)/scripts/place.tcl $(FLOW)/scripts/rules.tcl \
-                      $(FLOW)/scripts/checks.tcl $(SETTINGS) $(SDC)
+                      $(FLOW)/scripts/checks.tcl $(FLOW)/scripts/channels.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,place,4_place)
 
 $(BUILD)/5_1_cts.odb: $(BUILD)/4_place.odb $(FLOW)/scripts/cts.tcl $(FLOW)/scripts/clock_balance.tcl \

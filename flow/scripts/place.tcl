@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl
 source $flow_dir/scripts/checks.tcl
+source $flow_dir/scripts/channels.tcl
 open_stage 3_pdn
 
 set block [ord::get_db_block]
@@ -46,6 +47,29 @@ if {[llength $problems] > 0} {
 
 apply_placement_padding
 
+# ======================================================================
+# North pin channels
+# ======================================================================
+
+# A read mux of the frame store takes one bit from each of the five
+# buffers, and wirelength alone puts it level with the north row's pins,
+# which only the pin channels offer. The muxes then gather in one north
+# channel, and the read nets of the other pair cross the B1 and B2 bodies
+# on the few free M6 tracks. Global placement therefore runs with a hard
+# blockage over both north channels, which moves the muxes and their
+# registers into the hub band below, where M4 runs east-west under no
+# macro. The blockage is taken off after global placement, so that the
+# repair buffers of the long pin nets can stand beside their pins.
+set core_top [[$block getCoreArea] yMax]
+set channel_boxes {}
+foreach channel [sram_channels] {
+    lassign $channel label x0 y0 x1 y1 west east
+    if {[[$west getMaster] getName] ne "fakeram7_256x256" || $y1 < $core_top - [ord::microns_to_dbu 1]} continue
+    create_blockage -region [lmap value [list $x0 $y0 $x1 $y1] { ord::dbu_to_microns $value }]
+    lappend channel_boxes [list $x0 $y0 $x1 $y1]
+    puts "placement blockage over channel $label"
+}
+
 # A quick placement, without the timing-driven and routability passes
 # that take most of an hour on the full netlist, serves the flow's checks
 # in continuous integration.
@@ -54,6 +78,16 @@ if {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK)} {
 } else {
     global_placement -timing_driven -routability_driven -density $place_density
 }
+
+# Channels open again for repair
+set removed 0
+foreach blockage [$block getBlockages] {
+    if {[box_of [$blockage getBBox]] in $channel_boxes} {
+        odb::dbBlockage_destroy $blockage
+        incr removed
+    }
+}
+if {$removed != [llength $channel_boxes]} { error "removed $removed of [llength $channel_boxes] channel blockages" }
 
 # scan_en is held at 0 by case analysis, which hides its fan-out of every
 # scan flop and clock gate from repair. It is released while the design
