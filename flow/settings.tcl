@@ -180,6 +180,10 @@ set clock_delay_step_ps         15
 set clock_balance_tolerance_ps  10
 set clock_balance_passes        3
 set macro_balance_passes        5
+# Rows searched above and below a clock gate for a free segment that
+# holds the gate and its delay chain, and the farthest move
+set chain_search_rows           80
+set chain_max_move_um           25
 
 set setup_margin_ps         5
 set hold_margin_ps          5

@@ -190,3 +190,261 @@ proc balance_clock_branches {cell step_ps tolerance_ps passes report} {
         puts $report [format "%-70s %8d %10.1f" $root {*}$figures]
     }
 }
+
+# ======================================================================
+# Delay chains on the trunk
+# ======================================================================
+
+# A delay chain in front of a clock gate lies on the clock trunk, which
+# routes only on M6 and M7 apart from pin access. Left to the legalizer,
+# the chain's buffers scatter over a few rows and the router joins them
+# on M2 to M5. Each trunk chain is therefore packed, with the cell it
+# feeds, into one row segment clear of fixed cells: the buffers abut in
+# signal order and the fed cell follows after its padding site, so that
+# every chain net joins pins that lie within a fraction of a micron. The
+# packed cells are then FIRM, and the legalizer moves the other cells
+# off them and leaves them in place later on.
+
+# The chain of delay buffers in front of one input pin, in signal order
+proc delay_chain {iterm} {
+    set chain {}
+    for {set depth 0} {$depth < 256} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver ""
+        set loads 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other } elseif {[$other isInputSignal]} { incr loads }
+        }
+        if {$driver eq "" || $loads != 1} break
+        set inst [$driver getInst]
+        if {![string match clkdelay_* [$inst getName]]} break
+        set chain [linsert $chain 0 $inst]
+        set iterm [$inst findITerm A]
+    }
+    return $chain
+}
+
+# Spans of the fixed cells per row, in DBU: a dict from row y to a sorted
+# list of {x0 x1}, padded cells and macros widened by the padding. Movable
+# cells are left to the legalizer, which moves them off a packed chain.
+proc row_occupancy {skip} {
+    global padding_sites
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set clear [expr {$padding_sites * $site_width}]
+    set padded [dict create]
+    foreach master [padded_masters] { dict set padded $master 1 }
+    set row_ys [lsort -integer -unique [lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
+
+    set spans [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $skip [$inst getName]]} continue
+        set master [$inst getMaster]
+        if {![$inst isFixed] && ![$master isBlock]} continue
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {[$master isBlock] || [dict exists $padded [$master getName]]} {
+            set x0 [expr {$x0 - $clear}]
+            set x1 [expr {$x1 + $clear}]
+        }
+        foreach y $row_ys {
+            if {$y + $row_height > $y0 && $y < $y1} { dict lappend spans $y [list $x0 $x1] }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        foreach y $row_ys {
+            if {$y + $row_height > $y0 && $y < $y1} { dict lappend spans $y [list $x0 $x1] }
+        }
+    }
+    dict for {y list} $spans {
+        dict set spans $y [lsort -integer -index 0 $list]
+    }
+    return $spans
+}
+
+# Free gaps {x0 x1} of one row between lo and hi that are at least
+# width wide
+proc free_gaps {spans lo hi width} {
+    set gaps {}
+    set cursor $lo
+    foreach span [concat $spans [list [list $hi $hi]]] {
+        lassign $span s0 s1
+        set gap_hi [expr {min($s0, $hi)}]
+        if {$gap_hi - $cursor >= $width} { lappend gaps [list $cursor $gap_hi] }
+        set cursor [expr {max($cursor, $s1)}]
+        if {$cursor >= $hi} break
+    }
+    return $gaps
+}
+
+# Supply via stacks that land on a row's rails. The detailed placer's
+# blocked-layer check keeps a cell with M2 pins, such as a clock gate,
+# off them, while the delay buffers (M1 pins only) may sit over them.
+# Returns a dict from row y to the stacks' {x0 x1} spans.
+proc rail_stacks {row_ys row_height} {
+    set block [ord::get_db_block]
+    set narrow [ord::microns_to_dbu 1.0]
+    set stacks [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox xMax] - [$sbox xMin] >= $narrow} continue
+                if {![$sbox isVia]} {
+                    set level [[$sbox getTechLayer] getRoutingLevel]
+                    if {$level == 0 || $level > 3} continue
+                }
+                set y0 [$sbox yMin]
+                set y1 [$sbox yMax]
+                set index [lsearch -integer -sorted -bisect $row_ys $y1]
+                for {set k [expr {max($index, 0)}]} {$k >= 0} {incr k -1} {
+                    set y [lindex $row_ys $k]
+                    if {$y + $row_height < $y0} break
+                    if {$y <= $y1} { dict lappend stacks $y [list [$sbox xMin] [$sbox xMax]] }
+                }
+            }
+        }
+    }
+    return $stacks
+}
+
+# The start of a segment in a gap, nearest to target, whose fed cell
+# (offset and width from the start) clears every stack of the row
+proc segment_start {gap width offset fed_width target stacks site_width origin} {
+    lassign $gap lo hi
+    set candidates [list $target]
+    set near {}
+    foreach stack $stacks {
+        lassign $stack s0 s1
+        if {$s1 < $lo || $s0 > $hi} continue
+        lappend near $stack
+        lappend candidates [expr {$s1 - $offset}] [expr {$s0 - $offset - $fed_width}]
+    }
+    set stacks $near
+    set best ""
+    foreach start $candidates {
+        set start [expr {max($lo, min($start, $hi - $width))}]
+        set start [expr {$origin + (($start - $origin + $site_width - 1) / $site_width) * $site_width}]
+        if {$start + $width > $hi} {
+            set start [expr {$start - $site_width}]
+            if {$start < $lo} continue
+        }
+        set fed0 [expr {$start + $offset}]
+        set fed1 [expr {$fed0 + $fed_width}]
+        set clear 1
+        foreach stack $stacks {
+            lassign $stack s0 s1
+            if {$s1 > $fed0 && $s0 < $fed1} { set clear 0; break }
+        }
+        if {!$clear} continue
+        if {$best eq "" || abs($start - $target) < abs($best - $target)} { set best $start }
+    }
+    return $best
+}
+
+proc pack_trunk_chains {max_rows max_move_um report} {
+    global padding_sites
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set clear [expr {$padding_sites * $site_width}]
+    set max_move [ord::microns_to_dbu $max_move_um]
+
+    # Chains whose nets lie on the trunk, each with the cell it feeds
+    set trunk [dict create]
+    foreach net [clock_trunk_nets] { dict set trunk [$net getName] 1 }
+    set chains {}
+    set skip [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clkdelay_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ![dict exists $trunk [$net getName]]} continue
+        set fed ""
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { set fed $other }
+        }
+        if {$fed eq "" || [string match clkdelay_* [[$fed getInst] getName]] || [[$fed getInst] isBlock]} continue
+        set chain [delay_chain $fed]
+        lappend chains [list [$fed getInst] $chain]
+        dict set skip [[$fed getInst] getName] 1
+        foreach buffer $chain { dict set skip [$buffer getName] 1 }
+    }
+
+    # Rows by y, with their extent and orientation
+    set rows [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set x1 [expr {$x + [$row getSiteCount] * [$row getSpacing]}]
+        dict lappend rows $y [list $x $x1 [$row getOrient]]
+    }
+    set row_ys [lsort -integer [dict keys $rows]]
+    set occupancy [row_occupancy $skip]
+    set stacks [rail_stacks $row_ys $row_height]
+    dict for {y list} $stacks { dict set stacks $y [lsort -integer -index 0 -unique $list] }
+
+    set packed 0
+    set unpacked {}
+    set worst_move 0
+    foreach entry $chains {
+        lassign $entry fed chain
+        set chain_width 0
+        foreach buffer $chain { incr chain_width [[$buffer getMaster] getWidth] }
+        set fed_width [[$fed getMaster] getWidth]
+        set offset [expr {$chain_width + $clear}]
+        set width [expr {$offset + $fed_width + $clear}]
+        lassign [$fed getLocation] fx fy
+        set target [expr {$fx - $offset}]
+        set row_index [lsearch -integer -sorted -bisect $row_ys $fy]
+
+        set best ""
+        for {set step 0} {$step <= $max_rows} {incr step} {
+            if {$best ne "" && [lindex $best 0] <= $step * $row_height} break
+            foreach index [lsort -unique [list [expr {$row_index - $step}] [expr {$row_index + $step}]]] {
+                if {$index < 0 || $index >= [llength $row_ys]} continue
+                set y [lindex $row_ys $index]
+                set spans [expr {[dict exists $occupancy $y] ? [dict get $occupancy $y] : {}}]
+                set row_stacks [expr {[dict exists $stacks $y] ? [dict get $stacks $y] : {}}]
+                foreach row [dict get $rows $y] {
+                    lassign $row rx0 rx1 orient
+                    foreach gap [free_gaps $spans $rx0 $rx1 $width] {
+                        lassign $gap lo hi
+                        if {$hi < $target - $max_move || $lo > $target + $width + $max_move} continue
+                        set start [segment_start $gap $width $offset $fed_width $target $row_stacks $site_width $rx0]
+                        if {$start eq ""} continue
+                        set cost [expr {abs($start - $target) + abs($y - $fy)}]
+                        if {$cost > $max_move} continue
+                        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $start $y $orient] }
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            lappend unpacked [$fed getName]
+            continue
+        }
+        lassign $best cost start y orient
+        set worst_move [expr {max($worst_move, $cost)}]
+        set x $start
+        foreach buffer $chain {
+            $buffer setOrient $orient
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus FIRM
+            incr x [[$buffer getMaster] getWidth]
+        }
+        $fed setOrient $orient
+        $fed setLocation [expr {$start + $offset}] $y
+        $fed setPlacementStatus FIRM
+        set spans [expr {[dict exists $occupancy $y] ? [dict get $occupancy $y] : {}}]
+        lappend spans [list $start [expr {$start + $width}]]
+        dict set occupancy $y [lsort -integer -index 0 $spans]
+        incr packed
+    }
+    puts $report [format "trunk delay chains packed: %d of %d, largest move %.2f um, not packed: %s" \
+        $packed [llength $chains] [ord::dbu_to_microns $worst_move] [expr {$unpacked eq {} ? "none" : [join $unpacked " "]}]]
+    return [llength $unpacked]
+}

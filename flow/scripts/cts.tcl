@@ -46,6 +46,13 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement -max_displacement $legalize_displacement_um
 
+# Delay chains on the trunk abut their gates, so that no chain net needs
+# a wire below the trunk layers beyond pin access
+set report [open $report_dir/cts_chains.txt w]
+pack_trunk_chains $chain_search_rows $chain_max_move_um $report
+close $report
+puts [exec cat $report_dir/cts_chains.txt]
+
 # The port budgets count from the mean clock arrival at the registers,
 # so the constraints are read again once the tree stands.
 set_propagated_clock [all_clocks]

@@ -51,7 +51,9 @@ write_sdc -no_timestamp $build_dir/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
 
 # ======================================================================
 # Views and reports

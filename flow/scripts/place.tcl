@@ -69,6 +69,7 @@ foreach channel [sram_channels] {
     lappend channel_boxes [list $x0 $y0 $x1 $y1]
     puts "placement blockage over channel $label"
 }
+if {[llength $channel_boxes] != 2} { error "found [llength $channel_boxes] north pin channels, not 2" }
 
 # A quick placement, without the timing-driven and routability passes
 # that take most of an hour on the full netlist, serves the flow's checks
