@@ -102,7 +102,7 @@ $(BUILD)/5_2_grt.odb: $(BUILD)/5_1_cts.odb $(FLOW)/scripts/global_route.tcl $(FL
 
 # Repair on the global-route parasitics, then the detailed route
 $(BUILD)/5_3_route_repair.odb: $(BUILD)/5_2_grt.odb $(FLOW)/scripts/route_repair.tcl \
-                              $(FLOW)/scripts/eco_round.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+                              $(FLOW)/scripts/eco_round.tcl $(FLOW)/scripts/clock_balance.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,route_repair,5_3_route_repair)
 
 $(BUILD)/5_3_route.odb: $(BUILD)/5_3_route_repair.odb $(FLOW)/scripts/detail_route.tcl $(SETTINGS)

@@ -192,9 +192,10 @@ set repair_max_passes       4
 
 # Repair before the detailed route (route_repair.tcl), on the global-route
 # parasitics of the final clock-trunk guides
-set route_hold_margin_ps     10
-set route_slew_margin_percent 10
-set route_cap_margin_percent  10
+set route_hold_margin_ps             10
+set route_macro_hold_uncertainty_ps  38
+set route_slew_margin_percent        10
+set route_cap_margin_percent         10
 
 # Repair on the extracted routed design (eco.tcl): there the parasitics
 # are the router's own, so the margins only cover the small difference

@@ -16,6 +16,7 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl
 source $flow_dir/scripts/eco_round.tcl
+source $flow_dir/scripts/clock_balance.tcl
 open_stage 5_2_grt [list $slow_corner $fast_corner]
 set block [ord::get_db_block]
 open_clocked_session
@@ -40,7 +41,17 @@ global_route -start_incremental
 # clock-gate enable to -262.0 ps at a frame-buffer SRAM data pin, whose
 # rerouted nets crossed the crowded channels.
 repair_design -slew_margin $route_slew_margin_percent -cap_margin $route_cap_margin_percent
+
+# SRAM input pins lost 20 to 30 ps of hold at FF from this estimate to the
+# extracted route (run 11), more than other endpoints, so their clock pins
+# get a larger hold uncertainty for this repair only.
+foreach iterm [macro_clock_pins] {
+    set_clock_uncertainty -hold $route_macro_hold_uncertainty_ps [sta_pin $iterm]
+}
 repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+foreach iterm [macro_clock_pins] {
+    unset_clock_uncertainty -hold [sta_pin $iterm]
+}
 eco_legalize $snapshot
 set changed_cells [llength [eco_changed_instances $snapshot]]
 set changed_nets [llength [eco_changed_nets $snapshot]]
