@@ -153,6 +153,26 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 
 # ----------------------------------------------------------------------
+# Scan port budgets in the functional mode
+# ----------------------------------------------------------------------
+
+# The scan ports are idle in the functional mode (scan_en held at 0), and
+# the specification states no budget for them. The SDC gives chains 0 to
+# 14 the stream ports' 450 ps against clk and chain 15 4 ns against pclk.
+# A budget is the least delay that the SDC must assume, so chain 15 meets
+# the same entries.
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.45]
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 

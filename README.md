@@ -7,22 +7,26 @@ of pixels above the signal-to-noise threshold to one peak with a fixed-iteration
 and sends a background-subtracted 5 x 5 record per peak and a summary per frame on a 64-bit
 AXI4-Stream. It is one flat block, `brisk_pkf`, on ASAP7 with 14 SRAM macros.
 
-![routed layout, signal wiring](runs/images/r06_route.png)
+![final layout of run 11](runs/images/r11_final.png)
 
 The specification is doc/plan.rst. The ports and registers are in doc/interface.rst, the review
 findings in doc/design_review.rst and the die integration notes in doc/integration.rst.
 
 ## Status
 
-The block is not signed off. The first full pass has taken the design from synthesis through scan,
-the clock tree (run 04), global routing (run 05) and detailed routing to the final database, GDS and
-hand-off views (run 06), and the sign-off command has judged that database in parts. Run 10, a whole `make signoff` on a clean clone of commit 5574e35 (the RTL after
-the size changes), routed the design with no router violation (setup WNS -125.9 ps and hold WNS
--17.8 ps at FF after extraction), but its ECO stage stopped with a segmentation fault of the
-tool's timing repair at the first threshold-voltage swap, so no final database, GDS or views were
-written (runs/r10_release.rst). The run was resumed from that stage with the swaps made by the
-flow's own loop (commit c340bd8). No whole sign-off run has given a verdict yet. Every sign-off
-item that cannot pass yet stands in signoff/pending.
+The block is not signed off. Run 11, a whole `make signoff` on a clean clone of commit f609b70,
+took the design through synthesis, scan, the clock tree, global route, route repair, a detailed route
+with no router violation, the ECO swaps and the final database, GDS and views (flow step passed after
+3 h 31 min), and then ran the sign-off command and the project's own scripts on it
+(runs/r11_release.rst). After the ECO, setup misses by -68.0 ps at SS on three frame-buffer read
+endpoints, hold by -28.5 ps at FF on SRAM input pins and by -69.6 ps in shift mode on the reset
+inputs; the DRC deck finds corner-spacing and V1-enclosure markers and 24 M2 shapes missing from the
+GDS; the rule report still fails the clock-trunk layers on the balancing chains. The scan shift
+simulation passes all 16 chains and the four-state reset simulation passes on the final netlist.
+The sign-off verdict of run 11 and every open item are listed below and in signoff/pending. The
+flow changes made after f609b70 (north-channel placement blockage, packed trunk delay chains, SRAM
+hold uncertainty in the route repair, scan port budgets) have been judged on run 11's databases and
+on run 12's global route, and have not yet been through a whole run.
 
 RTL freeze: the RTL was frozen at commit 73666c2, whose last change gave the sequencer's acceptance
 order a reset. Later RTL changes need a reason from a report, a review or a failing test. Run 08
@@ -68,51 +72,39 @@ Closed:
 - Full scan with 16 chains stitched by place and clock leaf after the tree; the clock tree balanced
   by branch and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6
   and M7 only.
-- On the final database and netlist of run 06, sign-off's structure, crossings, equivalence,
-  placement, antenna, grid, power, corners, parasitics, gate simulation and LVS checks pass. Its power and IR figures rest on the
-  SRAMs' estimated power, and are estimates.
-- The project's own scripts: scan shift simulation, four-state reset simulation and the rule report;
-  each is seen to fail on its bad inputs. The scan shift passed all 16 chains of the placed netlist
-  before the clock tree.
+- On the final database and netlist of run 11 (commit f609b70), sign-off's lock, size, structure,
+  design, bench, placement, coverage, equivalence, mutants, rtl, gate simulation, crossings, grid,
+  power, IR drop, parasitics, corners, macros, constrained and exceptions checks pass. Power and IR
+  figures rest on the SRAMs' estimated power, and are estimates.
+- The project's own scripts on run 11's final netlist: the scan shift simulation passes all 16
+  chains and the four-state reset simulation passes. The rule report's padding, reserved tracks,
+  SLVT share (9.1%), utilization (51.8%) and skew items pass. Each own script has been seen to fail
+  on its bad inputs.
 
-Open:
-- Timing after extraction (run 06): setup WNS -66.5 ps at SS, hold WNS -37.2 ps at SS and -30.9 ps
-  at FF. On run 08's global route, before its repair: setup -131.2 ps at SS, hold -79.5 ps at SS
-  and -66.2 ps at FF. The clock tree needed 13,429 hold buffers (2.1% of the cell area) at the
-  placement estimate.
-- One router violation: a short of one net through the via keep-out on M3 (run 06).
-- Sign-off's rtl check found 2,956 registers whose next state differs from the RTL (run 06). With
-  the register names kept in synthesis, 8 were left (run 07 probe), record_memory[0..7][63], whose
-  constant bit synthesis ties; commit 960dd70 stores no constant marker bits, and has not been
-  checked on a netlist yet. The DRC deck finds one M3 corner spacing marker (run 06).
-- Static IR drop of 3.9% on VDD and 4.1% on VSS against 2%, worst beside the via keep-out, which no
-  upper strap crosses (run 06); slew and capacitance misses on frame-store nets (run 06).
-- The rule report finds 128 wire shapes of the clock trunk below M6 beyond pin access, where the
-  detailed router left the trunk's M6 and M7 guides (run 06). Padding and the reserved tracks pass.
-- The four-state reset simulation fails on the final netlist of run 06: m_axis_tvalid and
-  m_axis_tlast stay unknown after reset, through the sequencer's frame order, which had no reset.
-  The frozen RTL resets it; no final netlist of it has been simulated yet.
-- The scan shift simulation of run 06's final netlist failed six chains in the delay-free model,
-  whose clock-tree buffers let a register take its neighbour's new value on the same edge. With
-  10 ps of clock-to-output delay on every flip-flop (scripts/gate_cells.py --clock-to-q), the same
-  netlist shifts through all 16 chains.
-- The clock-gating checks were the worst setup paths of run 08's clock tree (-242.3 ps before
-  repair, -115.3 ps after), because the balancing chains stood behind the gates and clocked each
-  gate 250 to 370 ps ahead of the registers that drive its enable. Commit 8d0ae49 delays the gate
-  instead, and commit 464ca93 takes the core reset out of 13 enables. In run 09, which has both,
-  the clock-tree stage's setup repair started at -84.8 ps on a clip-front sum path, with no gate
-  enable among the worst paths. A balanced boundary count in the ring decoder (-20 ps at placement) is still open.
-- The ECO stage stopped with a segmentation fault in repair_timing's first threshold-voltage swap
-  on the routed database of run 10, in the global router's database callback. Commit c340bd8 makes
-  the swaps with replace_cell instead; a probe on the route-repair database swapped 20 cells on
-  the 3 failing paths (-9.8 to -5.4 ps). Run 10 was resumed from its ECO stage on commit c340bd8
-  and has not given a verdict yet.
-- The frame-buffer read nets that cross over the north SRAM pair take detours of up to 745 um in
-  the global route (run 10), because over the macros only M6 runs east to west. They give the
-  worst setup paths from the global route on (-125.9 ps after extraction).
-- A whole `make signoff` took from 11:44 to the ECO stage at 15:50 in run 10, at the machine's
-  earlier pace; on slower machines it spans more than one working session.
-- Six mutant survivors, which change nothing visible at the ports, and the detect front, which is
+Open (signoff/pending holds each with its figure):
+- Timing of run 11 after the ECO swaps: setup -68.0 ps at SS (3 endpoints, frame-buffer read nets
+  across the north SRAM pair) and -15.2 ps at TT; hold -28.5 ps at FF (786 endpoints), mostly at
+  SRAM input pins; hold in shift mode -69.6 ps at SS from rst_n into the core reset synchronizer.
+  The north-channel placement blockage (commit 820cd27) took run 12's global-route setup from
+  -248.3 to -60.0 ps and its overflow from 177 to 1; the SRAM hold uncertainty of the route repair
+  (commit 4ec03f7) is not yet routed.
+- Slew over 0.32 ns on 50 pins in u_record_out (0.445 ns at SS), one clock pin at 80 ps against
+  60 ps at TT and one port register 47.4 ps from the mean against 45.45 ps (run 11).
+- DRC on run 11: V1.M2.EN.2, M3.S.6, M2.S.6 and V1.S.3 markers (about 61,000 in 185 of 924
+  windows, against one in run 06), and 24 M2 shapes of the database missing from the GDS, which
+  also fails LVS's trace. The cause is not found yet.
+- The rule report fails the clock-trunk layers on run 11: 5,499 shapes of the balancing chains in
+  front of the gates lie below M6. Commit 98faa65 packs each chain beside its gate; run 12's global
+  route has no trunk guide below M6, and no route has been made with it yet. Its bad-input case for
+  a low trunk wire cannot show a failure while the item already fails.
+- The scan ports' budgets in the functional mode are now stated in signoff/brisk_pkf.toml; the sdc
+  check has not run on them in a whole run.
+- The ring decoder (ingest_word_5 to ingest_ring_6, 19 cells) is the worst placed path (-77.7 ps in
+  run 11, met after the tree's repair). A balanced sum of its boundary counts was proved equal and
+  gave no gain, so it was not kept.
+- Run 12 (commit 98faa65) reached the route repair; its detailed route was stopped by the machine's
+  memory while run 11's sign-off ran.
+- Five mutant survivors, which change nothing visible at the ports, and the detect front, which is
   kept out of the mutant draw (signoff/brisk_pkf.toml gives the reason).
 
 ## Targets and results
@@ -158,6 +150,20 @@ The figures come from the runs named in the table. runs/runs.rst lists every run
 | setup WNS, TNS at SS, extracted | slack at least 0 | -125.9 ps, -1,548.1 ps | run 10 | 5574e35 |
 | hold WNS at SS, FF, extracted | slack at least 0 | -32.5 ps, -17.8 ps | run 10 | 5574e35 |
 | setup WNS, TNS at SS, after the ECO swaps | slack at least 0 | -117.1 ps, -294.3 ps (5 endpoints) | run 10 | c340bd8 |
+| placed cells | about 50,000 planned | 155,041 (SLVT 9.9%, utilization 48.8%) | run 11 | f609b70 |
+| setup WNS, TNS at SS, placed | slack at least 0 | -77.7 ps, -1,849.1 ps | run 11 | f609b70 |
+| global route overflow | none before detailed route | 177 (M3 143) | run 11 | f609b70 |
+| router violations | none | 0 | run 11 | f609b70 |
+| setup WNS at SS, TT, signed-off timing | slack at least 0 | -68.0 ps (3 endpoints), -15.2 ps | run 11 | f609b70 |
+| hold WNS at FF, TT, SS, func | slack at least 0 | -28.5 ps (786 endpoints), -19.8 ps, -5.6 ps | run 11 | f609b70 |
+| hold WNS in shift at SS | slack at least 0 | -69.6 ps (rst_n) | run 11 | f609b70 |
+| SLVT share, final | at most 35% | 9.1% | run 11 | f609b70 |
+| utilization, final | reported | 51.8% | run 11 | f609b70 |
+| clk insertion at SS (min, mean, max), skew | reported | 493.8, 572.8, 656.4 ps; skew 162.6 ps | run 11 | f609b70 |
+| clock trunk below M6 beyond pin access | none | 5,499 shapes | run 11 | f609b70 |
+| padding, reserved tracks | no violation | none, none | run 11 | f609b70 |
+| scan shift, reset simulation | pass | pass, pass | run 11 | f609b70 |
+| global route overflow, setup WNS at SS | none, slack at least 0 | 1, -60.0 ps | run 12 | 98faa65 |
 
 ## Tools
 
