@@ -220,3 +220,27 @@ Run 12's worst setup paths at global route are the write data into B0
 counters. Its tree-stage hold repair stopped at -36.0 ps (RSZ-0064, on a
 scan path from a gated bank branch into the ungated tree); the route repair
 then met hold on the estimate.
+
+Verdict
+=======
+
+.. code-block:: text
+
+   SIGNOFF FAIL brisk_pkf (not signed off): 15 passed; failed: rtl, macros, ir,
+   lvs, constrained, exceptions, goals, record; open: routing, drc, slack,
+   clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, levels,
+   faults
+
+IR drop passed at 1.45% on VDD and 1.31% on VSS (static, SRAM power
+estimated), and power on the workload was 110.5 mW at TT. The routing check
+found Min_Area markers on M2 to M6 (45,969 on M2) and Corner_Spacing markers
+on M2 to M7 (11,332 on M3), with the note that no wire has a patch because
+extract_parasitics drops them. The ECO stage extracts and then saves its
+database in one session, so the router's patches were lost there; they are
+the likely cause of the deck's V1 enclosure and corner markers as well.
+The ECO stage now extracts in a session of its own.
+
+The script's own closing line was not written, since the shell around it
+ended with the make process. From the step logs: flow PASS, signoff FAIL,
+final_rules FAIL, final_rules_bad_inputs FAIL, scan_shift PASS, reset_xsim
+PASS, gate_bad_inputs PASS, which is 4 passed, 3 failed.
