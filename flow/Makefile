@@ -111,7 +111,7 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_3_route_repair.odb $(FLOW)/scripts/detail_rou
 # Setup repair on the extracted routed design by threshold-voltage swaps,
 # which keep every cell's place and every wire
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb $(FLOW)/scripts/eco.tcl $(FLOW)/scripts/eco_round.tcl \
-                     $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+                     $(FLOW)/scripts/extract.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,eco,5_4_eco)
 
 $(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)

@@ -7,12 +7,13 @@
 # and the ECO stage (eco.tcl), whose round only swaps threshold-voltage
 # flavours of one footprint and keeps every wire.
 
-# Extracts the routed design and reads its parasitics at each corner.
+# Extracts the routed design in a session of its own (extract.tcl), which
+# keeps the router's patches in this session's database, and reads the
+# parasitics at each corner.
 proc eco_extract {name corners} {
-    global kit_dir build_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $build_dir/$name.spef
+    global flow_dir build_dir
+    exec env EXTRACT_STAGE=$name openroad -no_init -no_splash -exit $flow_dir/scripts/extract.tcl \
+        > $build_dir/logs/${name}_extract.log 2>@1
     foreach corner $corners {
         read_spef -corner $corner $build_dir/$name.spef
     }
