@@ -134,13 +134,16 @@ CELL_GDS    := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_64x64.lef
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+# The DEF is rewritten first, so that KLayout draws every short wire end
+# as the database holds it (def_paths.py).
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW)/scripts/def_paths.py
 	mkdir -p $(BUILD)/objects
+	$(PYTHON) $(FLOW)/scripts/def_paths.py $(BUILD)/6_final.def $(BUILD)/6_final_stream.def
 	cp $(KIT)/lef/asap7_tech_1x_201209.lef $(BUILD)/objects/klayout_tech.lef
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	    --output $(BUILD)/objects/klayout.lyt --lef-files $(BUILD)/objects/klayout_tech.lef $(CELL_LEFS) \
 	    --reference-dir $(BUILD) > $(BUILD)/logs/6_gds.log 2>&1
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=brisk_pkf -rd in_def=$(BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=brisk_pkf -rd in_def=$(BUILD)/6_final_stream.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 	    -rd tech_file=$(BUILD)/objects/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/6_gds.log 2>&1 || (tail -30 $(BUILD)/logs/6_gds.log; exit 1)

@@ -47,9 +47,18 @@ set synth_dont_use {
 # Floorplan
 # ======================================================================
 
-set core_utilization 0.48
-set aspect_ratio     1.2
+# The outline is fixed at RTL freeze (run 11's scan netlist: 24,765 um2 of
+# cells and 17,242 um2 of macros at 48% starting utilization and 1.2:1,
+# rounded to sites and rows; the plan, section 10.1). It no longer follows
+# the netlist's area. The core sits two rows inside the die.
+set die_width_um     325.134
+set die_height_um    271.080
 set core_margin_um   0.54
+set aspect_ratio     1.2
+# Starting utilization of the scan netlist and macros in that core: the
+# floorplan check fails outside these bounds.
+set core_utilization 0.48
+set core_utilization_bounds {0.44 0.52}
 
 # Via keep-out as fractions of the die: x0 y0 x1 y1
 set keepout_fraction {0.0 0.35 0.2 0.65}
@@ -195,6 +204,12 @@ set repair_max_passes       4
 set route_hold_margin_ps             10
 set route_macro_hold_uncertainty_ps  38
 set route_slew_margin_percent        10
+# Nets whose wire takes a load over the derated slew limit are split into
+# groups of loads, each behind its own buffer (rules.tcl, split_slow_nets).
+set max_transition_ps                320
+set route_load_slew_margin_percent   15
+set load_slew_group_size             16
+set load_slew_buffer                 BUFx4f_ASAP7_75t_L
 set route_cap_margin_percent         10
 
 # Repair on the extracted routed design (eco.tcl): there the parasitics

@@ -22,6 +22,7 @@ signoff_step() {
 # Model and generated cases
 step model_tests python3 -m pytest -q model
 step cases_current bash -c 'python3 model/gen_cases.py --check'
+step def_paths python3 -m pytest -q flow/tests
 
 # Function, beside the flow: its simulations take about 8 minutes and
 # the quick placement about 14, so that together they take the longer.

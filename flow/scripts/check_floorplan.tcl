@@ -57,13 +57,19 @@ foreach inst [$block getInsts] {
 set core_area [box_area [box_of [$block getCoreArea]]]
 set start_utilization [expr {$start_area / $core_area}]
 set placed_utilization [expr {$placed_area / $core_area}]
-verdict utilization [expr {abs($start_utilization - $core_utilization) <= 0.01}] \
-    [format "%.1f%% at the start against %.1f%% set, %.1f%% placed" \
-        [expr {100 * $start_utilization}] [expr {100 * $core_utilization}] [expr {100 * $placed_utilization}]]
+lassign $core_utilization_bounds utilization_low utilization_high
+verdict utilization [expr {$start_utilization >= $utilization_low && $start_utilization <= $utilization_high}] \
+    [format "%.1f%% at the start against %.0f%% to %.0f%% allowed, %.1f%% placed" \
+        [expr {100 * $start_utilization}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}] \
+        [expr {100 * $placed_utilization}]]
 
+# The outline is fixed in the settings: the die must be those numbers to
+# the nanometre, at the origin.
 set ratio [expr {$die_width / $die_height}]
-verdict outline [expr {abs($ratio / $aspect_ratio - 1) <= 0.01}] \
-    [format "%.3f x %.3f um, %.3f:1 against %.2f:1 set" $die_width $die_height $ratio $aspect_ratio]
+verdict outline [expr {$die_x0 == 0 && $die_y0 == 0 && abs($die_width - $die_width_um) < 0.0005 \
+                       && abs($die_height - $die_height_um) < 0.0005}] \
+    [format "%.3f x %.3f um (%.1f um2, %.3f:1) against %.3f x %.3f um set" \
+        $die_width $die_height [expr {$die_width * $die_height}] $ratio $die_width_um $die_height_um]
 
 # ======================================================================
 # Via keep-out

@@ -66,6 +66,22 @@ proc clock_trunk_nets {} {
     return [dict values $trunk]
 }
 
+# Register clock pins of a net move behind a new buffer at x y
+proc buffer_registers {net registers master name x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set leaf   [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # A trunk net that also drives register clock pins would count as a leaf
 # net in global routing and could take the signal layers. Those registers
 # move behind a buffer of their own, so that the trunk net drives only
@@ -92,20 +108,45 @@ proc separate_trunk_registers {cell} {
             incr sum_x $x
             incr sum_y $y
         }
-        set name   "clkleaf_[incr split]"
-        set buffer [odb::dbInst_create $block $master $name]
-        set leaf   [odb::dbNet_create $block "${name}_net"]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $leaf
-        foreach iterm $registers {
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
-        $buffer setPlacementStatus PLACED
+        buffer_registers $net $registers $master "clkleaf_[incr split]" \
+            [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
     }
     return $split
+}
+
+# A net of the tree that drives buffers or gates and also a register
+# clock pin carries the wire of a whole branch, so that register sees the
+# branch's slew (run 11: 80 ps against 60 ps at TT on a detect-front
+# register hung on a 246 um net of twelve leaf buffers). Each such
+# register moves behind a buffer of its own, next to it. Returns the
+# number of registers moved.
+proc separate_branch_registers {cell} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set moved  0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set registers {}
+        set branches 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst isBlock]} continue
+            if {[clock_gate_input $iterm] || [clock_repeater $inst]} {
+                incr branches
+                continue
+            }
+            set lib_cell [liberty_cell $inst]
+            if {$lib_cell eq ""} continue
+            set pin [lindex [get_lib_pins -quiet [get_full_name $lib_cell]/[[$iterm getMTerm] getName]] 0]
+            if {$pin ne "" && [get_property $pin is_register_clock]} { lappend registers $iterm }
+        }
+        if {$branches == 0} continue
+        foreach iterm $registers {
+            buffer_registers $net [list $iterm] $master "clkreg_[incr moved]" {*}[[$iterm getInst] getLocation]
+        }
+    }
+    return $moved
 }
 
 # The global router keeps non-leaf clock nets within the clock layer

@@ -75,9 +75,14 @@ clock_report $report_dir/cts_clock_before_repair.txt
 # Timing repair
 # ======================================================================
 
+set report [open $report_dir/cts_branch_registers.txt w]
+puts $report "registers moved off branch nets: [separate_branch_registers $clock_delay_cell]"
+close $report
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes $repair_max_passes
+time_reset_hold
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+untime_reset_hold
 detailed_placement -max_displacement $legalize_displacement_um
 optimize_mirroring
 check_placement -verbose

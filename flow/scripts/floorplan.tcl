@@ -22,8 +22,8 @@ set row_height  [um [$site getHeight]]
 # Outline
 # ======================================================================
 
-# Cells and macros of the scan netlist fill the core to the starting
-# utilization, at the aspect ratio, rounded to sites and rows.
+# The outline is fixed in the settings. The cells and macros of the scan
+# netlist are summed only for the report's starting utilization.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,9 +35,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [format %.3f [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]]
-set core_height [format %.3f [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]]
+set core_width  [format %.3f [expr {$die_width_um - 2 * $core_margin_um}]]
+set core_height [format %.3f [expr {$die_height_um - 2 * $core_margin_um}]]
+foreach {length step what} [list $core_width $site_width "core width" $core_height $row_height "core height"] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        error "$what $length um is not a whole number of ${step} um steps"
+    }
+}
 
 # The core sits a few rows inside the die, so that the outermost rails
 # and the pins stay inside the outline.

@@ -41,6 +41,10 @@ global_route -start_incremental
 # clock-gate enable to -262.0 ps at a frame-buffer SRAM data pin, whose
 # rerouted nets crossed the crowded channels.
 repair_design -slew_margin $route_slew_margin_percent -cap_margin $route_cap_margin_percent
+set load_slew_limit [expr {$max_transition_ps * (1 - $route_load_slew_margin_percent / 100.0)}]
+set split_nets [split_slow_nets $load_slew_limit $load_slew_group_size $load_slew_buffer \
+                    $report_dir/5_3_route_load_slew.txt]
+puts "route repair: $split_nets nets split for load slew"
 
 # SRAM input pins lost 20 to 30 ps of hold at FF from this estimate to the
 # extracted route (run 11), more than other endpoints, so their clock pins
@@ -48,7 +52,9 @@ repair_design -slew_margin $route_slew_margin_percent -cap_margin $route_cap_mar
 foreach iterm [macro_clock_pins] {
     set_clock_uncertainty -hold $route_macro_hold_uncertainty_ps [sta_pin $iterm]
 }
+time_reset_hold
 repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+untime_reset_hold
 foreach iterm [macro_clock_pins] {
     unset_clock_uncertainty -hold [sta_pin $iterm]
 }

@@ -1,0 +1,9 @@
+NETS 2 ;
+    - net17063 ( u_apb_bridge.bus_wdata\[4\]_reg SE )
+      + ROUTED M1 ( 25713 5283 ) VIA12
+      NEW M2 ( 26181 3465 ) VIA23 ( * 2115 ) ( * 1665 ) VIA23 ( 26790 * ) ( 26793 * 0 )
+      NEW M2 ( 29673 3555 ) VIA23 ( * 3825 ) VIA23 ;
+    - net10560 ( place1 Y )
+      + ROUTED M3 ( 204525 28395 ) ( * 28503 ) VIA23 ( 204630 * )
+     ( 204633 * 0 ) ( * 28600 ) ;
+END NETS

@@ -1,0 +1,11 @@
+NETS 2 ;
+    - net17063 ( u_apb_bridge.bus_wdata\[4\]_reg SE )
+      + ROUTED M1 ( 25713 5283 ) VIA12
+      NEW M2 ( 26181 3465 ) VIA23 ( * 2115 ) ( * 1665 ) VIA23 ( 26790 * )
+      NEW M2 ( 26790 1665 ) ( 26793 * 0 )
+      NEW M2 ( 29673 3555 ) VIA23 ( * 3825 ) VIA23 ;
+    - net10560 ( place1 Y )
+      + ROUTED M3 ( 204525 28395 ) ( * 28503 ) VIA23 ( 204630 * )
+      NEW M2 ( 204630 28503 ) ( 204633 * 0 )
+      NEW M2 ( 204633 28503 0 ) ( * 28600 ) ;
+END NETS
