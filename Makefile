@@ -9,8 +9,8 @@ THREADS    ?= 8
 BUILD      := build
 
 .PHONY: all test cases model-test function mutants coverage \
-        synth floorplan pdn place cts route-global route-repair route eco finish gds views final \
-        grt image check floorplan-cases early signoff clean
+        synth floorplan pdn place cts route-global route-repair route eco finish gds views final handoff \
+        abstract-cases grt image check floorplan-cases early signoff clean
 
 all: place
 
@@ -41,8 +41,12 @@ coverage:
 # Physical flow
 # ----------------------------------------------------------------------
 
-synth floorplan pdn place cts route-global route-repair route eco finish gds views final \
-grt image check floorplan-cases:
+synth floorplan pdn place cts route-global route-repair route eco finish gds views final handoff \
+abstract-cases grt image check floorplan-cases:
+	$(MAKE) -C flow $@ THREADS=$(THREADS)
+
+.PHONY: region-image
+region-image:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 
 early: place

@@ -7,104 +7,295 @@ Brisk-PKF integration notes
 
 ``brisk_pkf`` is one of the 16 slices of the data-reduction die, one for each
 64 x 64-pixel tile of the sensor module above it. It is a flat rectangular
-block, 1.2 wide to 1 high, near 252 x 210 um. The final outline, cell count and
-all measured figures quoted to the die come from the run records in ``runs/``,
-and the hand-over views below are built from the same database.
+hard block with 14 SRAM macros, implemented on ASAP7 at 1.1 GHz. The outline
+was fixed at RTL freeze and is given in the following table.
+
+=================  =========================  ===========================================
+item               value                      note
+=================  =========================  ===========================================
+die                325.134 x 271.080 um       origin at the south-west corner
+core               324.054 x 270.000 um       inset 0.54 um (two rows) on every side
+site, row          0.054 um, 0.270 um         ``asap7sc7p5t``
+signal layers      M1 to M7                   pins on M4 (west, east) and M5 (south)
+supply layers      M8 and M9                  pins on M9
+=================  =========================  ===========================================
+
+Measured figures below name the run that made them. The views of section 7
+were built from the final database of run 11, which did not sign off (see the
+run records in ``runs/``). Run 13 will replace that database, and its figures
+will replace the run 11 figures quoted here.
 
 2 Pins
 ======
 
-Pins lie on three edges, and the north edge has none. The groups and their
-order are given in the following table. The LEF gives each pin's layer and
-position, and no pin lies on a reserved track.
+Pins lie on three edges, and the north edge has none. Every pin is a single
+shape 0.192 um long, set on the die edge. The groups and their order are given
+in the following table, with positions from run 11.
 
-====================  ====================  =====================================================
-edge                  segment               pins in order
-====================  ====================  =====================================================
-west                  south of keep-out,    ``pix_valid``, ``pix_sof``, ``pix_sol``,
-                      south to north        ``pix_data[0]`` to ``pix_data[127]``
-west                  north of keep-out,    ``pix_data[128]`` to ``pix_data[255]``
-                      south to north
-east                  y 84 to 126 um,       ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``,
-                      south to north        ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
-south                 south-west corner,    ``clk``, ``rst_n``, ``pclk``, ``presetn``, APB pins,
-                      west to east          ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-====================  ====================  =====================================================
+====================  ==========================  ==========================================================
+edge, layer           position (um)               pins in order
+====================  ==========================  ==========================================================
+west, M4              y 61.548 to 92.748,         ``pix_data[0]`` to ``pix_data[127]``, ``pix_valid``,
+                      pitch 0.240                 ``pix_sof``, ``pix_sol`` (south of the keep-out)
+west, M4              y 178.332 to 208.812,       ``pix_data[128]`` to ``pix_data[255]`` (north of the
+                      pitch 0.240                 keep-out)
+east, M4              y 86.556 to 181.596,        ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``,
+                      pitch 1.440                 ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+south, M5             x 1.980 to 59.100,          ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+                      pitch 0.480                 ``apb_paddr[0:12]``, ``apb_pwdata[0:31]``,
+                                                  ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``,
+                                                  ``presetn``, ``pclk``, ``rst_n``, ``clk``, ``test_mode``,
+                                                  ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+====================  ==========================  ==========================================================
 
-The 259 pixel pins are split around the keep-out, 131 south of it and 128 north
-of it. The 67 record stream pins face the output logic on the east edge, and
-the south edge carries the 120 clock, reset, APB and test pins.
+West and east pins are listed south to north and south pins west to east.
+Indices in ``[a:b]`` run from a to b along the edge. The edges carry 259, 67
+and 120 pins.
+
+The pin order file ``brisk_pkf_pins.csv`` of the hand-off gives every signal
+pin with its edge, its place in the order along that edge, its layer and the
+centre of its shape in um. It is written from the final database by
+``flow/scripts/pin_order.tcl``, which fails when a pin has more than one shape
+or does not touch exactly one die edge.
 
 3 Via keep-out
 ==============
 
 The keep-out for the tile's through-silicon vias covers x 0 to 0.2 W and y 0.35
-H to 0.65 H, which is 50.4 um deep and 63 um long at 252 x 210 um. It holds no
-cells and no shapes on any layer from M1 to M9, including power straps, and it
-is left entirely to the die's vias and their wiring.
+H to 0.65 H, snapped to the site and row grid. On the fixed outline it is the
+box below.
+
+=========  ====================  ==========
+extent     coordinates (um)      size (um)
+=========  ====================  ==========
+depth      x 0 to 65.016         65.016
+length     y 94.770 to 176.310   81.540
+=========  ====================  ==========
+
+It holds no cells, no rows and no shapes on any layer from M1 to M9, and the
+supply straps stop 1 um short of it. The LEF abstract obstructs it on every
+routing layer, so the die's own router keeps out of it too. It is left to the
+die's vias and their landing shapes.
 
 4 Clocks and budgets
 ====================
 
-Both clocks enter on the south edge and are asynchronous to each other. Their
-constraints are given in the following table.
+4.1 Clock entry and insertion
+-----------------------------
 
-========  ========  =================  ================  ==============================================
-clock     period    setup uncertainty  hold uncertainty  port budgets outside the block
-========  ========  =================  ================  ==============================================
-``clk``   909 ps    27 ps              8 ps              400 ps input delay on ``pix_*``, 450 ps output
-                                                         and input delay on ``m_axis_*``
-``pclk``  10 ns     300 ps             8 ps              4.0 ns input and output delay on ``apb_*``
-========  ========  =================  ================  ==============================================
+Both clocks enter on the south edge on M5, ``pclk`` at x 41.820 um and
+``clk`` at x 42.780 um in run 11, and are asynchronous to each other. Clock
+nets from the root through the last gating level are meant to run on M6 and M7
+only, apart from pin access, which run 11 did not meet (section 7.3). The
+insertion delay from the pin and the spread over the sinks, from the rule
+report on run 11's final database with its SPEF, are given in the following
+table. They include the driving cell of the constraints (``BUFx2_ASAP7_75t_L``)
+at the clock pin.
 
-Setup is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF.
-The pixel inputs and stream outputs are registered at the pins, which leaves
-509 ps and 459 ps inside the block. In scan shift both clocks run at 10 ns. No
-port is on a divided or generated clock. The reset pins are asynchronous and
-synchronized inside the block. Clock insertion delay and skew at the port
-registers are in the run records.
+======  ======  ====================  =================  =================  ==========
+clock   corner  sinks                 register pins,     SRAM clock pins,   skew (ps)
+                                      min/mean/max (ps)  min/mean/max (ps)
+======  ======  ====================  =================  =================  ==========
+clk     SS      34,201 reg., 22 SRAM  493.8/572.8/656.4  549.0/563.5/591.1  162.6
+clk     TT      34,201 reg., 22 SRAM  370.9/433.1/493.1  411.4/429.3/445.4  122.2
+clk     FF      34,201 reg., 22 SRAM  299.9/354.2/402.5  329.8/352.4/362.2  102.6
+pclk    SS      135 reg.              79.3/83.7/87.7     none               8.5
+pclk    TT      135 reg.              57.5/61.6/65.2     none               7.7
+pclk    FF      135 reg.              45.0/49.1/52.5     none               7.5
+======  ======  ====================  =================  =================  ==========
+
+Run 13's rule report will replace these figures. Sign-off measured 47.4 ps of
+skew at SS between the ``clk`` registers at the ports in run 11, against a
+limit of 45.45 ps. The Liberty abstract states the insertion without a driver
+at the pin as its clock-tree path arcs, 424.4 to 597.8 ps for ``clk`` at SS in
+run 11.
+
+4.2 Port budgets
+----------------
+
+The budgets of the functional mode are given in the following table. Each
+delay is counted from the mean clock arrival at the block's registers (572.8 ps
+after the ``clk`` pin at SS in run 11), so the die's launch and capture times
+at the block's pins must include that insertion. Every input is driven by
+``BUFx2_ASAP7_75t_L`` and every output sees 10 fF.
+
+=================================  ======  ==============  ==============  ===========
+ports                              clock   outside, max    outside, min    inside
+=================================  ======  ==============  ==============  ===========
+``pix_*``                          clk     400 ps input    0               509 ps
+``m_axis_tready``                  clk     450 ps input    0               459 ps
+``m_axis_*`` outputs               clk     450 ps output   0               459 ps
+``scan_in[14:0]``                  clk     450 ps input    0               459 ps
+``scan_out[14:0]``                 clk     450 ps output   0               459 ps
+``apb_*`` inputs and outputs       pclk    4.0 ns          0               6.0 ns
+``scan_in[15]``, ``scan_out[15]``  pclk    4.0 ns          0               6.0 ns
+``rst_n``, ``presetn``             (none)  asynchronous    (none)          909 ps
+=================================  ======  ==============  ==============  ===========
+
+The clock uncertainties are 27 ps setup and 8 ps hold on ``clk``, and 300 ps
+setup and 8 ps hold on ``pclk``. Setup is signed off at SS, 0.63 V and 100 C
+with 5% OCV, and hold also at FF. ``test_mode`` and ``scan_en`` are held at 0 in
+the functional mode. The resets reach only their synchronizers, with a maximum
+delay of one ``clk`` period and no hold check. In scan shift both clocks run at
+10 ns and every port budget is 4.0 ns.
 
 5 Power
 =======
 
-The block's grid uses M8 and M9 straps, with via stacks down to the cell rails
-and the macros' M4 power pins. The die feeds the supply at points on the M9
-straps every 40 um per rail, the die's bump pitch as taken here, not over whole
-straps. The block's static IR drop stays within 2% of the supply on each rail,
-measured from those feed points. The die's grid above the feed points must
-budget its drop separately, because the two add. SRAM power is estimated at
-26.8 mW for the 14 macros, and the total power of the sustained workload is in
-the run records.
+The block's grid uses M9 straps running north-south and M8 straps running
+east-west, with via stacks down to the cell rails and the macros' M4 supply
+pins. The M9 straps are the supply pins of the LEF, and their places are given
+in the following table.
+
+=====  ======================  ============  ============  ================================
+rail   strap centres x (um)    width (um)    straps        extent y (um)
+=====  ======================  ============  ============  ================================
+VDD    4.24 + 5.4 k, k 0..59   1.6           60            0.531 to 270.549
+VSS    1.54 + 5.4 k, k 0..59   1.6           60            0.531 to 270.549
+=====  ======================  ============  ============  ================================
+
+The 12 straps of each rail west of x 65.016 um are cut at the keep-out, and end
+at y 93.770 and start again at y 177.310. The M8 straps are 0.4 um wide at a
+pitch of 10.8 um per rail.
+
+The die feeds each rail at points 40 um apart in x and y, its bump pitch as
+taken here, and never over whole straps. The straps of each rail are 5.4 um
+apart, so each point is placed on the strap of its rail nearest the bump. The
+block's static IR drop must stay within 2% of the supply on each rail below
+those points, and the die's grid above them takes its own share, because the
+two add. Run 11's sign-off reported
+1.45% on VDD and 1.31% on VSS, but that analysis fed the whole M9 straps, so
+the drop from 40 um feed points has not yet been measured. SRAM power is
+estimated at 26.8 mW for the 14 macros, and the sustained workload drew 110.5
+mW at TT in run 11, an estimate that rests on those SRAM figures.
 
 6 Reserved tracks
 =================
 
 Every fourth M6 and M7 track, tracks 0, 4, 8 and onward of each grid from the
-block's origin, is reserved for the die's module buses. The block has no shape
-on them, and the die may route over the whole block on those tracks. Clock
-trunks of the block use M6 and M7 between them. Signals of the block use M1 to
-M7 and power uses M8 and M9.
+block's origin, is reserved for the die's module buses. The tracks are given in
+the following table.
+
+=====  ===========  ========================  ======  ===============
+layer  direction    reserved track centres    tracks  free band (um)
+=====  ===========  ========================  ======  ===============
+M6     east-west    y 0.016 + 0.256 k um      1,059   0.096
+M7     north-south  x 0.016 + 0.256 k um      1,270   0.096
+=====  ===========  ========================  ======  ===============
+
+Each track carries a routing blockage one wire wide across the block, and the
+block's router keeps the minimum spacing from it. The LEF abstract therefore
+obstructs M6 and M7 everywhere except a band on each reserved track that holds
+a 0.032 um wire with 0.032 um spacing on each side. The die may route over the
+block on those tracks, except across the via keep-out, into which 319 of the M6
+tracks and 255 of the M7 tracks run. The rule report of run
+11 found no shape of a net, strap or via on the one-wire band of a reserved
+track. The spacing beyond that band rests on the router and was not checked
+shape by shape. Signals of the
+block use M1 to M7 and power uses M8 and M9, and the abstract obstructs M1 to
+M5, M8 and M9 over the whole block.
 
 7 Hand-over
 ===========
 
-The views handed to die integration are given in the following table. They are
-built by ``make`` from the signed-off database.
+7.1 Views
+---------
 
-==================  ===================================================================
-view                content
-==================  ===================================================================
-GDS                 the final layout
-LEF                 abstract with pins, obstructions and the free reserved tracks
-Liberty             timing abstract for each corner (SS, TT and FF)
-netlist             final Verilog netlist with scan stitched
-SPEF                extracted parasitics of the final database
-SDC                 constraints of the functional and scan shift modes
-pin order           the order of section 2 with each pin's layer and position
-rule report         clock-trunk layers, placement padding and reserved tracks on the
-                    final database
-==================  ===================================================================
+``make handoff`` builds the views below from the final database as it stands
+into ``build/flow/handoff/``, and never rebuilds a stage of the flow. ``BUILD``
+names another build folder, and ``PARASITICS`` the folder of sign-off's SPEF of
+each corner, by default ``signoff/brisk_pkf/parasitics`` beside the build
+folder, where sign-off writes it. The views are given in the following table.
 
-Figures quoted with these views, including timing, area, power and IR drop,
-come from the run records in ``runs/``. Figures that rest on the typical-only
-SRAM models are estimates.
+==================  ==========================  ==============================================
+view                file                        content
+==================  ==========================  ==============================================
+GDS                 ``brisk_pkf.gds``           the final layout, SRAM cells empty
+LEF                 ``brisk_pkf.lef``           abstract with pins, supply straps on M9,
+                                                obstructions, keep-out and free reserved tracks
+Liberty             ``brisk_pkf_SS.lib``,       timing abstract of each corner
+                    ``_TT.lib``, ``_FF.lib``
+netlist             ``brisk_pkf.v``             final Verilog netlist with scan stitched,
+                                                without fill and tap cells
+SPEF                ``brisk_pkf_SS.spef``,      sign-off's extraction of each corner
+                    ``_TT.spef``, ``_FF.spef``
+SDC                 ``brisk_pkf_func.sdc``,     constraints of each mode, with the port
+                    ``brisk_pkf_shift.sdc``     budgets tied to one register of the final
+                                                tree for SS and FF (section 4.2)
+pin order           ``brisk_pkf_pins.csv``      section 2
+rule report         ``rules/final_rules.txt``   clock-trunk layers, placement padding,
+                                                reserved tracks, SLVT share, utilization
+                                                and clock skew on the final database
+abstract check      ``abstract_check.txt``      section 7.2
+manifest            ``MANIFEST.txt``            every view with its SHA-256, size, source
+                                                file and the commit of its checkout
+==================  ==========================  ==============================================
+
+Each Liberty corner is written in an OpenROAD session of its own from the
+flow's SPEF of the final database, without the driving cells and the port
+loads of the constraints. The abstract keeps no derate, so the die applies its
+own OCV to it. The kit has one extraction rule file, so the three SPEF hold
+the same extraction. Run 11's three matched the flow's SPEF apart from the
+date line. The hand-off ends with an error when the rule report has a failing item,
+after every view and the manifest are written.
+
+7.2 Abstract check
+------------------
+
+The Liberty abstract at SS is checked against the block's own timing of the
+final database at SS, with the same SPEF and the functional constraints without
+drivers, port delays, loads and derates. For ``pix_valid``, ``pix_sof``,
+``pix_data[0]``, ``pix_data[255]``, ``m_axis_tready``, ``apb_psel`` and
+``apb_pwdata[0]`` the setup and hold arcs are compared, for rising and falling
+data, with the worst path from the pin to the registers of its clock. For
+``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdata[0]``, ``m_axis_tdata[63]``,
+``apb_pready`` and ``apb_prdata[0]`` the clock-to-output arcs at 10 fF are
+compared with the arrival at the pin. The check fails when an arc differs by
+more than 5 ps, half a percent of the ``clk`` period, or when an arc or a
+figure is missing. Run 11's results are summarized in the following table.
+
+================  ========  ===========  ========================  ===========  ===========
+arcs              compared  largest      example                   abstract     STA
+                            difference
+================  ========  ===========  ========================  ===========  ===========
+setup             14        0.00 ps      ``pix_valid``, rise       -279.80 ps   -279.80 ps
+hold              14        0.00 ps      ``pix_valid``, rise       316.02 ps    316.02 ps
+clock to output   12        0.01 ps      ``m_axis_tvalid``, rise   700.47 ps    700.47 ps
+================  ========  ===========  ========================  ===========  ===========
+
+A first abstract written with the port loads in its constraints was 22.5 to
+27.8 ps slow on every clock-to-output arc, and the check failed on it. With the
+FF abstract in place of the SS one (case ``abstract_check_fast_view`` under
+``tests/cases/``, run by ``make abstract-cases``) the check fails on every arc.
+
+The check does not cover the TT and FF abstracts, which are written in the same
+way but not compared, nor the abstract's pins other than the thirteen above. The
+setup and hold arcs are scalars taken at an ideal input transition, so a slow
+driver on the die adds delay inside the block that the abstract does not show.
+The clock-to-output arcs hold the late delay only, so the die's hold check on
+the block's outputs sees the late arrival and is optimistic. Paths from an
+input to an output, the OCV derates and the SRAM's doubled derate are not
+checked.
+
+7.3 Rule report
+---------------
+
+The rule report is the project's check of the die's manufacturability rules on
+the final database, written into the hand-off with the views. On run 11's
+database it gave the results in the following table.
+
+====================  =======  ==================================================================
+item                  verdict  result, run 11
+====================  =======  ==================================================================
+clock-trunk layers    FAIL     5,499 shapes of 2,741 trunk nets below M6 beyond pin access, on the
+                               balancing chains in front of the clock gates
+placement padding     PASS     56,877 padded cells, none with a neighbour within one site
+reserved tracks       PASS     2,329 tracks on M6 and M7, all blocked, no net or supply shape on
+                               them
+SLVT share            PASS     9.1% of cells, at most 35%
+utilization           PASS     51.8% of the core, 48% at the start
+clock skew            PASS     every clock pin has an arrival at SS, TT and FF (section 4.1)
+====================  =======  ==================================================================
+
+``make handoff`` therefore ended with an error on run 11's database after
+writing every view and the manifest, and run 11's hand-off is not clean.

@@ -43,7 +43,7 @@ run_gui = cd $(ROOT) && QT_QPA_PLATFORM=offscreen timeout 7200 $(OPENROAD) -no_i
 # ======================================================================
 
 .PHONY: all synth scan floorplan pdn place cts route-global route-repair route eco finish gds views final \
-        grt image check floorplan-cases ci flow-ci floorplan-check clean
+        handoff abstract-cases grt image check floorplan-cases ci flow-ci floorplan-check clean
 
 all: final
 
@@ -59,10 +59,7 @@ route:     $(BUILD)/5_3_route.odb
 eco:       $(BUILD)/5_4_eco.odb
 finish:    $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
-views:     $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).lib)
 final:     gds views
-
-CORNERS    := SS TT FF
 
 $(BUILD)/lib/.unpacked:
 	mkdir -p $(BUILD)/lib $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/images
@@ -117,10 +114,6 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb $(FLOW)/scripts/eco.tcl $(FLOW)/scr
 $(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,finish,6_final)
 
-$(BUILD)/6_final_%.lib: $(BUILD)/6_final.odb $(FLOW)/scripts/views.tcl
-	cd $(ROOT) && VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(FLOW)/scripts/views.tcl \
-	    > $(BUILD)/logs/6_views_$*.log 2>&1 || (tail -30 $(BUILD)/logs/6_views_$*.log; exit 1)
-
 # ======================================================================
 # GDS
 # ======================================================================
@@ -150,6 +143,123 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW)/scripts/def_paths.py
 	test -s $@
 
 # ======================================================================
+# Hand-off to die integration
+# ======================================================================
+
+# The views are built from the final database as it stands, also from a
+# folder of symbolic links to another run's files: make never rebuilds a
+# stage from here. A stamp of the inputs' names, sizes and times stands
+# in for them, so the views follow a new database.
+HANDOFF     ?= $(BUILD)/handoff
+PARASITICS  ?= $(BUILD)/../signoff/brisk_pkf/parasitics
+TOP         := brisk_pkf
+CORNERS     := SS TT FF
+MODES       := func shift
+HANDOFF_IN  := $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v
+
+export HANDOFF_DIR = $(HANDOFF)
+
+VIEWS       := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pins.csv \
+               $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(MODES:%=$(HANDOFF)/$(TOP)_%.sdc)
+
+views: $(VIEWS)
+
+$(HANDOFF)/.database: FORCE
+	@mkdir -p $(HANDOFF) $(BUILD)/logs $(BUILD)/reports
+	@stat -L -c '%n %s %Y' $(HANDOFF_IN) > $@.new || (echo "missing final views in $(BUILD)"; rm -f $@.new; exit 1)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+run_view = cd $(ROOT) && $(1) $(OPENROAD) -no_init -no_splash -exit $(FLOW)/scripts/$(2).tcl \
+           > $(BUILD)/logs/$(3).log 2>&1 || (tail -30 $(BUILD)/logs/$(3).log; exit 1)
+
+# One session for each corner and each mode
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/.database $(FLOW)/scripts/views.tcl $(SETTINGS) $(SDC)
+	$(call run_view,VIEW_CORNER=$*,views,handoff_liberty_$*)
+
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/.database $(FLOW)/scripts/views.tcl $(SETTINGS) $(SDC)
+	$(call run_view,VIEW_MODE=$*,views,handoff_sdc_$*)
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/.database $(FLOW)/scripts/abstract.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS)
+	$(call run_view,,abstract,handoff_lef)
+	tail -3 $(BUILD)/logs/handoff_lef.log
+
+$(HANDOFF)/$(TOP)_pins.csv: $(HANDOFF)/.database $(FLOW)/scripts/pin_order.tcl $(SETTINGS)
+	$(call run_view,,pin_order,handoff_pins)
+
+$(HANDOFF)/$(TOP).v: $(HANDOFF)/.database
+	cp $(BUILD)/6_final.v $@
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF)/.database
+	test -s $(BUILD)/6_final.gds || (echo "no GDS in $(BUILD), run make gds"; exit 1)
+	cp $(BUILD)/6_final.gds $@
+
+# Sign-off's extraction of each corner
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/.database
+	test -s $(PARASITICS)/$*.spef || (echo "no $* SPEF of the sign-off run in $(PARASITICS)"; exit 1)
+	cp $(PARASITICS)/$*.spef $@
+
+# The rule report is kept whatever its verdict, and the hand-off fails
+# at its end when the report does.
+$(HANDOFF)/rules/final_rules.txt: $(HANDOFF)/.database $(ROOT)/scripts/final_rules.sh $(FLOW)/scripts/final_rules.tcl \
+                                  $(FLOW)/final_rules_settings.tcl $(FLOW)/scripts/rules.tcl $(FLOW)/scripts/checks.tcl \
+                                  $(FLOW)/scripts/clock_layers.tcl $(SETTINGS) $(SDC)
+	cd $(ROOT) && FINAL_RULES_DIR=$(HANDOFF)/rules bash scripts/final_rules.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef \
+	    > $(BUILD)/logs/handoff_rules.log 2>&1; tail -8 $(BUILD)/logs/handoff_rules.log
+	test -s $@
+
+# Abstract against the block's own timing at the slow corner
+CHECK_FIGURES := $(BUILD)/reports/handoff_check_figures.txt
+CHECK_PATHS   := $(BUILD)/reports/handoff_check_paths.txt
+
+$(CHECK_FIGURES): $(HANDOFF)/.database $(FLOW)/scripts/abstract_check.tcl $(SETTINGS) $(SDC)
+	$(call run_view,CHECK_FIGURES=$@ CHECK_PATHS=$(CHECK_PATHS),abstract_check,handoff_check)
+
+$(HANDOFF)/abstract_check.txt: $(CHECK_FIGURES) $(HANDOFF)/$(TOP)_SS.lib $(FLOW)/scripts/abstract_check.py
+	$(PYTHON) $(FLOW)/scripts/abstract_check.py --liberty $(HANDOFF)/$(TOP)_SS.lib --figures $(CHECK_FIGURES) \
+	    --report $@.new
+	mv $@.new $@
+
+# Each case gives the check a bad abstract, which it must then fail.
+ABSTRACT_CASES := $(wildcard $(ROOT)/tests/cases/abstract_check_*.txt)
+
+abstract-cases: $(CHECK_FIGURES) $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib)
+	@test -n "$(ABSTRACT_CASES)" || (echo "no abstract check case in tests/cases"; exit 1)
+	@for case in $(ABSTRACT_CASES); do \
+	    name=$$(basename $$case .txt); \
+	    corner=$$(sed -n 's/^liberty *//p' $$case); \
+	    log=$(BUILD)/logs/$$name.log; \
+	    if $(PYTHON) $(FLOW)/scripts/abstract_check.py --liberty $(HANDOFF)/$(TOP)_$$corner.lib \
+	        --figures $(CHECK_FIGURES) --report $(BUILD)/reports/$$name.txt > $$log 2>&1; then \
+	        echo "$$name: the check passed on a bad input"; exit 1; \
+	    fi; \
+	    if ! grep -q '^FAIL abstract_check [0-9]' $$log; then \
+	        echo "$$name: the check did not run"; tail -5 $$log; exit 1; \
+	    fi; \
+	    echo "$$name: $$(tail -1 $$log)"; \
+	done
+
+HANDOFF_FILES := $(VIEWS) $(HANDOFF)/$(TOP).gds $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) \
+                 $(HANDOFF)/rules/final_rules.txt $(HANDOFF)/abstract_check.txt
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(FLOW)/scripts/manifest.py
+	$(PYTHON) $(FLOW)/scripts/manifest.py --handoff $(HANDOFF) --database $(BUILD)/6_final.odb --repository $(ROOT) \
+	    --output $@.new \
+	    gds=$(TOP).gds lef=$(TOP).lef netlist=$(TOP).v \
+	    $(foreach corner,$(CORNERS),liberty=$(TOP)_$(corner).lib) \
+	    $(foreach corner,$(CORNERS),spef=$(TOP)_$(corner).spef=$(PARASITICS)/$(corner).spef) \
+	    $(foreach mode,$(MODES),sdc=$(TOP)_$(mode).sdc) \
+	    pin-order=$(TOP)_pins.csv rule-report=rules/final_rules.txt abstract-check=abstract_check.txt
+	mv $@.new $@
+
+handoff: $(HANDOFF)/MANIFEST.txt
+	@grep -q '^final rules: all items passed' $(HANDOFF)/rules/final_rules.txt || \
+	    (echo "hand-off built in $(HANDOFF), but the rule report fails:"; \
+	     grep '^FAIL' $(HANDOFF)/rules/final_rules.txt; exit 1)
+	@echo "hand-off built in $(HANDOFF)"
+
+# ======================================================================
 # Reports on the placed design
 # ======================================================================
 
@@ -166,6 +276,27 @@ image:
 	@$(placed)
 	$(call run_gui,image,image)
 	test -s $(BUILD)/images/$(or $(IMAGE_STAGE),4_place).png
+
+# Units, supply straps and clock trunk of the final database, drawn from
+# the database without the GUI
+.PHONY: region-image
+region-image:
+	@test -f $(BUILD)/6_final.odb || (echo "no final database in $(BUILD), run make finish"; exit 1)
+	mkdir -p $(BUILD)/logs $(BUILD)/images
+	cd $(ROOT) && IMAGE_DB=$(BUILD)/6_final.odb IMAGE_DIR=$(BUILD)/images \
+	    $(OPENROAD) -python -no_init -no_splash -exit $(FLOW)/scripts/region_image.py \
+	    > $(BUILD)/logs/region_image.log 2>&1 || (tail -30 $(BUILD)/logs/region_image.log; exit 1)
+	grep -v '^swig' $(BUILD)/logs/region_image.log
+	test -s $(BUILD)/images/regions.png && test -s $(BUILD)/images/supply.png && test -s $(BUILD)/images/trunk.png
+
+# Hold buffers of the tree stage and of the route repair by the path they
+# serve, at the fast corner. The second counts only its own buffers.
+.PHONY: hold-classes
+hold-classes:
+	@test -f $(BUILD)/5_3_route_repair.odb || (echo "no route-repair database in $(BUILD), run make route-repair"; exit 1)
+	export HOLD_STAGE=5_1_cts && $(call run_openroad,hold_classes,hold_classes_5_1_cts)
+	export HOLD_STAGE=5_3_route_repair HOLD_BASE=5_1_cts && $(call run_openroad,hold_classes,hold_classes_5_3_route_repair)
+	cat $(BUILD)/reports/hold_classes_5_1_cts_FF.txt $(BUILD)/reports/hold_classes_5_3_route_repair_FF.txt
 
 # ======================================================================
 # Floorplan check

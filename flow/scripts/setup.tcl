@@ -102,6 +102,26 @@ proc read_mode_sdc {mode} {
     }
 }
 
+# Constraints of one mode without the commands named, read from a copy
+proc read_mode_sdc_without {mode commands copy_file} {
+    global root_dir design_top
+    file mkdir [file dirname $copy_file]
+    set pattern "^\\s*([join $commands |])\\s"
+    set source [open $root_dir/constraints/${design_top}_$mode.sdc]
+    set copy [open $copy_file w]
+    foreach line [split [read $source] \n] {
+        if {![regexp $pattern $line]} { puts $copy $line }
+    }
+    close $source
+    close $copy
+    utl::teeStringBegin
+    set failed [catch {read_sdc $copy_file} message]
+    set output [utl::teeStringEnd]
+    if {$failed} { error "$copy_file: $message" }
+    set warnings [regexp -all -line {^\[(WARNING|ERROR)} $output]
+    if {$warnings > 0} { error "$copy_file: $warnings warnings while reading the constraints" }
+}
+
 # Worst setup and hold slack at each corner, total negative slack and the
 # instance count
 proc write_timing_summary {file corners} {
