@@ -45,8 +45,8 @@ synth floorplan pdn place cts route-global route-repair route eco finish gds vie
 abstract-cases grt image check floorplan-cases:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 
-.PHONY: region-image
-region-image:
+.PHONY: region-image unit-cells hold-classes
+region-image unit-cells hold-classes:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 
 early: place

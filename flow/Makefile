@@ -289,6 +289,14 @@ region-image:
 	grep -v '^swig' $(BUILD)/logs/region_image.log
 	test -s $(BUILD)/images/regions.png && test -s $(BUILD)/images/supply.png && test -s $(BUILD)/images/trunk.png
 
+# Placed cells and area by unit (plan, section 1.1)
+.PHONY: unit-cells
+unit-cells:
+	@test -f $(BUILD)/4_place.odb || (echo "no placed database in $(BUILD), run make place"; exit 1)
+	cd $(ROOT) && UNIT_DB=$(BUILD)/4_place.odb UNIT_REPORT=$(BUILD)/reports/unit_cells.txt \
+	    $(OPENROAD) -python -no_init -no_splash -exit $(FLOW)/scripts/unit_cells.py
+	test -s $(BUILD)/reports/unit_cells.txt
+
 # Hold buffers of the tree stage and of the route repair by the path they
 # serve, at the fast corner. The second counts only its own buffers.
 .PHONY: hold-classes
