@@ -78,6 +78,7 @@ clock_report $report_dir/cts_clock_before_repair.txt
 set report [open $report_dir/cts_branch_registers.txt w]
 puts $report "registers moved off branch nets: [separate_branch_registers $clock_delay_cell]"
 close $report
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes $repair_max_passes
 time_reset_hold
