@@ -24,6 +24,19 @@ step model_tests python3 -m pytest -q model
 step cases_current bash -c 'python3 model/gen_cases.py --check'
 step def_paths python3 -m pytest -q flow/tests
 
+# Mutants of the detect front and its automaton, which sign-off's draw
+# leaves out (signoff/brisk_pkf.toml gives the reason), and the same run
+# on a bench that checks nothing, which must fail
+detect_mutants_bad_input() {
+    local output
+    output=$(python3 tests/unit/run_detect_mutants.py --bench tests/cases/unit_mutants_blind_tb.sv \
+        --work build/unit_mutants_bad 2>&1)
+    echo "$output" | tail -3
+    echo "$output" | grep -Eq '^FAIL [0-9]+ of [0-9]+ mutants caught'
+}
+step detect_mutants python3 tests/unit/run_detect_mutants.py --work build/unit_mutants
+step detect_mutants_bad_input detect_mutants_bad_input
+
 # Function, beside the flow: its simulations take about 8 minutes and
 # the quick placement about 14, so that together they take the longer.
 function_lane() {

@@ -183,6 +183,12 @@ workload = "test=workload"
 # Mutants
 # ----------------------------------------------------------------------
 
+# The row assembly writes row_bits[16*word +: 16]. Yosys writes that as a
+# part-select with a negative start, active[$signed(-16*word) +: 64], which
+# Verilator 5.046 evaluates as if the start were 0, so only word 0 of every
+# row reaches the automaton and the unmutated bench fails. Icarus gives the
+# right result for the same construct. tests/unit/run_detect_mutants.py
+# mutates the unit and its automaton instead.
 [[mutants.keep]]
 module = "pkf_detect_front"
-reason = "in the zero-delay simulation of Yosys's reading, its per-entry clock gates capture data launched in the same edge by the frame store and the ring map, which the RTL simulation orders correctly"
+reason = "tool: Verilator misreads Yosys's part-select with a negative start in the row assembly, so the unmutated bench fails on the netlist though the RTL passes; the unit is mutated by tests/unit/run_detect_mutants.py"
