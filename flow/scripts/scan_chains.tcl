@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------
 
 # The clock stage stitches the chains once the tree stands. Each chain
-# passes the flops of one leaf net of the tree in a row, so that a shift
-# path crosses between leaves, and meets their skew, only once a group.
+# passes the flops of one clock-gate branch in a row, and within it the
+# flops of one leaf net, so that a shift path crosses between branches
+# and leaves, and meets their skew, only once a group.
 
 # Clock port of a register clock pin, traced back through the tree's
 # buffers and the clock gates
@@ -50,16 +51,15 @@ proc serpentine {flops band_height upward} {
     return $order
 }
 
-# One chain through a strip of flops {x y inst leaf}: the leaf groups
-# climb the strip's west half and come down its east half by their
-# centres, and each group is passed in a row.
-proc chain_order {flops band_height} {
+# Groups of items {x y ...} by the field at index, ordered by their
+# centres: up the west half of the strip and down its east half
+proc ordered_groups {items index band_height} {
     set groups [dict create]
-    foreach flop $flops {
-        dict lappend groups [lindex $flop 3] $flop
+    foreach item $items {
+        dict lappend groups [lindex $item $index] $item
     }
     set centres {}
-    dict for {leaf members} $groups {
+    dict for {key members} $groups {
         set sum_x 0
         set sum_y 0
         foreach member $members {
@@ -67,15 +67,30 @@ proc chain_order {flops band_height} {
             incr sum_y [lindex $member 1]
         }
         set count [llength $members]
-        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $key]
     }
     set centres [lsort -integer -index 0 $centres]
     set half [expr {[llength $centres] / 2}]
-    set leaves [concat [serpentine [lrange $centres 0 [expr {$half - 1}]] $band_height 1] \
-                       [serpentine [lrange $centres $half end] $band_height 0]]
     set order {}
-    foreach centre $leaves {
-        lappend order {*}[serpentine [dict get $groups [lindex $centre 2]] [expr {$band_height / 4}] 1]
+    foreach centre [concat [serpentine [lrange $centres 0 [expr {$half - 1}]] $band_height 1] \
+                           [serpentine [lrange $centres $half end] $band_height 0]] {
+        lappend order [dict get $groups [lindex $centre 2]]
+    }
+    return $order
+}
+
+# One chain through a strip of flops {x y inst leaf branch}. A shift path
+# between the branches of two clock gates has the gates' delay chains,
+# the gates and their subtrees on its launch and capture clock paths, and
+# their derate needs hold buffers on the QN to SI link (run 11: 3,230 of
+# the 3,646 scan endpoints repaired at the tree). The chain therefore
+# passes each branch in a row, and within it each leaf in a row.
+proc chain_order {flops band_height} {
+    set order {}
+    foreach branch [ordered_groups $flops 4 $band_height] {
+        foreach leaf [ordered_groups $branch 3 [expr {$band_height / 2}]] {
+            lappend order {*}[serpentine $leaf [expr {$band_height / 4}] 1]
+        }
     }
     return $order
 }
@@ -100,7 +115,7 @@ proc stitch_scan_chains {core_chains report_file} {
             error "[$inst getName]: clock pin traced to '$port', not to clk or pclk"
         }
         lassign [$inst getLocation] x y
-        dict lappend domain_flops $port [list $x $y $inst [[$clock_pin getNet] getName]]
+        dict lappend domain_flops $port [list $x $y $inst [[$clock_pin getNet] getName] [branch_root $clock_pin]]
     }
 
     # Chains 0 to 14 in strips of equal count by x, chain 15 on pclk
@@ -114,7 +129,7 @@ proc stitch_scan_chains {core_chains report_file} {
     lappend chains [chain_order [dict get $domain_flops pclk] $band_height]
 
     set report [open $report_file w]
-    puts $report [format "%-8s %-6s %8s %12s %14s" chain clock flops "leaf changes" "length (um)"]
+    puts $report [format "%-8s %-6s %8s %12s %14s %14s" chain clock flops "leaf changes" "length (um)" "branch changes"]
     set chain 0
     foreach order $chains {
         if {[llength $order] < 2} { error "scan chain $chain has [llength $order] flops" }
@@ -133,9 +148,10 @@ proc stitch_scan_chains {core_chains report_file} {
 
         set length 0
         set changes 0
-        lassign [lindex $order 0] last_x last_y last_inst last_leaf
+        set branch_changes 0
+        lassign [lindex $order 0] last_x last_y last_inst last_leaf last_branch
         foreach flop $order {
-            lassign $flop x y inst leaf
+            lassign $flop x y inst leaf branch
             set si [$inst findITerm SI]
             $si disconnect
             $si connect $previous
@@ -146,7 +162,8 @@ proc stitch_scan_chains {core_chains report_file} {
             set previous [$qn getNet]
             incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
             if {$leaf ne $last_leaf} { incr changes }
-            lassign [list $x $y $leaf] last_x last_y last_leaf
+            if {$branch ne $last_branch} { incr branch_changes }
+            lassign [list $x $y $leaf $branch] last_x last_y last_leaf last_branch
         }
 
         # Scan out: the port was held low in the RTL, by a tie cell or a
@@ -172,8 +189,8 @@ proc stitch_scan_chains {core_chains report_file} {
         $scan_out connect $previous
 
         set clock [expr {$chain < $core_chains ? "clk" : "pclk"}]
-        puts $report [format "%-8d %-6s %8d %12d %14.1f" $chain $clock [llength $order] $changes \
-            [ord::dbu_to_microns $length]]
+        puts $report [format "%-8d %-6s %8d %12d %14.1f %14d" $chain $clock [llength $order] $changes \
+            [ord::dbu_to_microns $length] $branch_changes]
         incr chain
     }
     close $report
