@@ -41,10 +41,6 @@ global_route -start_incremental
 # clock-gate enable to -262.0 ps at a frame-buffer SRAM data pin, whose
 # rerouted nets crossed the crowded channels.
 repair_design -slew_margin $route_slew_margin_percent -cap_margin $route_cap_margin_percent
-set load_slew_limit [expr {$max_transition_ps * (1 - $route_load_slew_margin_percent / 100.0)}]
-set split_nets [split_slow_nets $load_slew_limit $load_slew_group_size $load_slew_buffer \
-                    $report_dir/5_3_route_load_slew.txt]
-puts "route repair: $split_nets nets split for load slew"
 
 # SRAM input pins lost 20 to 30 ps of hold at FF from this estimate to the
 # extracted route (run 11), more than other endpoints, so their clock pins
@@ -58,6 +54,14 @@ untime_reset_hold
 foreach iterm [macro_clock_pins] {
     unset_clock_uncertainty -hold [sta_pin $iterm]
 }
+
+# Nets whose wire takes a load over the derated slew limit are split last.
+# The split edits the database outside the resizer, whose repairs would
+# stop on the stale parasitics after it (EST-0104).
+set load_slew_limit [expr {$max_transition_ps * (1 - $route_load_slew_margin_percent / 100.0)}]
+set split_nets [split_slow_nets $load_slew_limit $load_slew_group_size $load_slew_buffer \
+                    $report_dir/5_3_route_load_slew.txt]
+puts "route repair: $split_nets nets split for load slew"
 eco_legalize $snapshot
 set changed_cells [llength [eco_changed_instances $snapshot]]
 set changed_nets [llength [eco_changed_nets $snapshot]]
