@@ -7,22 +7,22 @@ are at SS 0.63 V 100 C with the functional constraints, 5% derates and 27 ps
 of setup uncertainty, with ideal clocks before the clock tree. Hold is at FF. A dash marks a
 figure that the stage does not give.
 
-===  =========== ========  ==============  ========  =========  ======  ========  =====  =============
-run  commit      depth     stage reached   WNS (ps)  TNS (ps)   hold    overflow  DRC    cells, area
-===  =========== ========  ==============  ========  =========  ======  ========  =====  =============
-01   uncommitted 7         synthesis       \-        \-         \-      \-        \-     197,712
-01   1538866     5         synthesis       \-        \-         \-      \-        \-     172,008
-02   1cf27e7     5         placement       -21.1     -205.0     \-      open      \-     171,678, 91,924 um2 core
-03   1cf27e7     5         global route    \-        \-         \-      443       \-     run 02's placement
-04   92b3cd9     5         clock tree      -65.0     -286       -24.0   \-        \-     197,440 instances
-05   f85f4c3     5         global route    -143.9    -4,498     -151.4  484       \-     197,440 instances
-06   329c0d7     5         routed, GDS     -66.5     -1,818     -30.9   \-        1      197,440 instances
-08   3f42a38     5         global route    -131.2    -3,616     -66.2   538       \-     200,718 instances
-09   dbbd007     5         placement       -53.0     -946.3     \-      \-        \-     173,371, 91,744 um2 core
-10   c340bd8     5         routed, GDS     -117.1    -294.3     -17.8   9         0      156,424 placed
-11   f609b70     5         sign-off run    -68.0     -123.7     -28.5   177       61022  155,041 placed
-12   98faa65     5         route repair    -72.4     -2,160.3   +9.3    1         \-     190,463 instances
-===  =========== ========  ==============  ========  =========  ======  ========  =====  =============
+===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
+run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overflow  DRC      cells, area               hold buffers
+===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
+01   uncommitted    7          synthesis      \-        \-        \-      \-        \-       197,712                   \-
+01   1538866        5          synthesis      \-        \-        \-      \-        \-       172,008                   \-
+02   1cf27e7        5          placement      -21.1     -205.0    \-      open      \-       171,678, 91,924 um2 core  \-
+03   1cf27e7        5          global route   \-        \-        \-      443       \-       run 02's placement        \-
+04   92b3cd9        5          clock tree     -65.0     -286      -24.0   \-        \-       197,440 instances         \-
+05   f85f4c3        5          global route   -143.9    -4,498    -151.4  484       \-       197,440 instances         \-
+06   329c0d7        5          routed, GDS    -66.5     -1,818    -30.9   \-        1        197,440 instances         \-
+08   3f42a38        5          global route   -131.2    -3,616    -66.2   538       \-       200,718 instances         13,429 tree
+09   dbbd007        5          placement      -53.0     -946.3    \-      \-        \-       173,371, 91,744 um2 core  \-
+10   c340bd8        5          routed, GDS    -117.1    -294.3    -17.8   9         0        156,424 placed            \-
+11   f609b70        5          sign-off run   -68.0     -123.7    -28.5   177       61022    155,041 placed            13,057 tree, 5,893 route
+12   98faa65        5          route repair   -72.4     -2,160.3  +9.3    1         \-       190,463 instances         16,993 tree, 5,635 route
+===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:
 
