@@ -18,8 +18,8 @@ each frame a summary, on a 64-bit AXI4-Stream.
 
 The slice takes 16 calibrated 16-bit pixels per cycle at 1.1 GHz (909 ps). A
 frame of 256 beats takes 256 cycles, which covers the sensor's 4 MHz bursts. It
-is one flat block, ``brisk_pkf``, on ASAP7 with about 50,000 placed cells and
-14 SRAM macros. The ring map and the parameters K_CLIP, SNR and MIN_PATCH are
+is one flat block, ``brisk_pkf``, on ASAP7 with 14 SRAM macros, planned at
+about 50,000 placed cells and placed at 156,241 (run 13, section 1.1). The ring map and the parameters K_CLIP, SNR and MIN_PATCH are
 loaded over APB.
 
 The units of the block are listed in the following table.
@@ -65,6 +65,48 @@ CA drain in the latency budget changes. At K = 5 the flow's synthesis gives
 about 146,000 logic cells, buffers and ties aside, within the limit of 150,000
 (1.5 times the planned 100,000). The automaton holds about 13,300 of them, the
 two statistics fronts about 30,700 and the two finalizers about 29,700.
+
+1.1 Planned and placed size
+---------------------------
+
+The placed cells of run 13 (automaton depth 5, before the clock tree) are
+given by unit in the following table. They were counted by
+``flow/scripts/unit_cells.py`` (``make unit-cells``) on the placed database.
+
+==================================  =========  ===========
+unit                                cells      area (um2)
+==================================  =========  ===========
+``u_detect_front`` without the CA   18,449     3,566.9
+``u_clip_front``                    16,426     2,314.1
+``u_background`` (finalizer)        15,570     2,586.8
+``u_limits`` (finalizer)            14,101     2,297.9
+``u_ingest_front``                  13,650     1,967.1
+CA (``u_detect_front.u_array``)     13,290     1,982.2
+buffers added by the flow           10,564     1,576.7
+``g_bank[0]`` to ``g_bank[3]``      9,664      1,639.8
+``u_peak_queue``                    8,904      2,227.6
+``u_record_out``                    6,378      1,075.5
+``u_integrator``                    5,836      861.2
+top-level pipeline registers        5,223      884.6
+``u_sequencer``                     4,073      635.5
+``u_frame_store``                   4,039      735.8
+ring decoders (ingest, clip)        5,239      593.8
+``u_ring_map``                      2,082      290.2
+``u_regs``, APB bridge, resets      1,618      253.4
+``u_pixel_in``                      1,125      224.7
+taps and ties                       8,926      260.4
+==================================  =========  ===========
+
+The first estimate of 50,000 cells counted the automaton as half of the
+design and sized the rest from its function. The placed design is three
+times that. The statistics fronts, with a sum of squares for every pixel and
+bank, and the two finalizers, with their dividers, square roots and
+double-buffered tables, hold 59,700 cells, where the estimate had a few
+thousand. Every register is a scan flop with its own mux (34,336 of them), the
+kit's cells are small (a full adder maps to several cells), and the frame's
+detect history and peak queue are registers, not memories. The outline was
+therefore fixed at the synthesized size (section 10.1), and the flow's own
+buffers add 7% to the cells before the clock tree.
 
 2 Function and frame schedule
 =============================
@@ -582,6 +624,40 @@ old values for that one cycle, while every reader of them is in reset or cannot
 start a frame or an access. Neither cycle is seen at the ports, for a core reset
 of any length and also with ``test_mode`` set.
 
+9.5 Clock tree budget
+---------------------
+
+The clock tree is a trunk from ``clk`` to the 297 clock gates on M6 and M7,
+a delay chain in front of each gate that brings its branch to the latest
+branch's mean latency, and the tree builder's leaf buffers behind each gate.
+The SRAM clock pins are delayed to the registers' mean latency.
+
+Hold between two registers costs the derate of the part of their clock paths
+that they do not share. With 5% early and late derates, a path whose clock
+paths part at latency c, for registers at latency L, loses about
+0.1 x (L - c) of hold, which no pessimism removal returns. Scan links between
+the branches of two gates part near the trunk's root, so at a mean latency of
+573 ps at SS (run 11) they lost 48 ps at SS and 27 ps at FF, more than a
+QN-to-SI link's delay, and 6,312 of the tree stage's 13,057 hold buffers sat
+on such links (run 11, hold classes of the tree stage). The budget below
+keeps that loss bounded, and the scan chains pass each gate's branch in a row
+so that few links cross between branches.
+
+The budget is given at SS in the following table. Each run record measures
+its tree against it.
+
+=============================================  ==============  ====================================
+item                                           budget          reason
+=============================================  ==============  ====================================
+mean register insertion                        at most 600 ps  cross-branch hold loss at most 55 ps
+branch mean latency against the latest branch  within 10 ps    balancing tolerance
+register clock pins, latest minus earliest     at most 170 ps  port skew and cross-branch hold
+port registers against the mean arrival        within 45 ps    port budgets count from the mean
+SRAM clock pins against the register mean      within 10 ps    balancing tolerance
+clock pin transition                           at most 60 ps   sign-off's clock slew limit
+scan links between gate branches               at most 1,500   hold buffers on shift paths
+=============================================  ==============  ====================================
+
 10 Floorplan
 ============
 
@@ -589,11 +665,14 @@ of any length and also with ``test_mode`` set.
 -------------------------
 
 The outline is a rectangle 1.2 wide to 1 high at 48% starting utilization of
-cells and macros. About 8,400 um2 of cells and 17,242 um2 of macros need 53,420
-um2, which gives near 252 x 210 um. The outline is recomputed from the first
-synthesis. The via keep-out for the tile's through-silicon vias sits in the
-middle of the west edge, x 0 to 0.2 W and y 0.35 H to 0.65 H (50.4 um deep and
-63 um long at 252 x 210 um). It is a placement blockage and a routing blockage
+cells and macros. The first estimate, about 8,400 um2 of cells and 17,242 um2
+of macros in 53,420 um2, gave near 252 x 210 um. The synthesized design is
+three times that estimate in cells (run 11's scan netlist: 24,765 um2 of
+cells), so the outline was fixed at RTL freeze at 325.134 x 271.080 um
+(88,137 um2), with the core 0.54 um inside the die. It no longer follows the
+netlist. The via keep-out for the tile's through-silicon vias sits in the
+middle of the west edge, x 0 to 0.2 W and y 0.35 H to 0.65 H (65.0 um deep and
+81.5 um long at the fixed outline). It is a placement blockage and a routing blockage
 on M1 to M9, with no cells, power straps or other shapes.
 
 10.2 Pins
@@ -609,25 +688,26 @@ edge in the south-west corner below the keep-out. The pin counts are 259 west,
 10.3 Regions
 ------------
 
-The arrangement follows the data flow and is given for 252 x 210 um in the
-following table.
+The arrangement follows the data flow. The following table gives it at the
+fixed outline, with the places of run 11's floorplan, which the fixed outline
+repeats.
 
-=================  =================================================  ==========================
+=================  =================================================  ==============================
 region             contents                                           place (um)
-=================  =================================================  ==========================
-north row          B0 (pins east), pin channel, B1 (pins west),       x 84 to 248, y 126 to 210
-                   B2 (pins east), pin channel, B3 (pins west)
-south-east         B4 (pins east), pin channel, map (pins west)       x 185 to 252, y 0 to 84
-frame hub          write fan-out, read buses, clip and detect front   x 84 to 252, y 84 to 126
-                   ends, integrator window logic, no CA cell
-ingest and banks   input registers at the keep-out's east side,       x 51 to 84, y 84 to 210,
-                   ingest front end, four bank pairs, each facing     and the north-west corner
-                   a channel with its accumulators, finalizers
-CA                 ``pkf_ca_array``, stages in order west to east     x 51 to 185, y 0 to 84
-output             record formatting, output FIFO                     east edge, y 84 to 126
+=================  =================================================  ==============================
+north row          B0 (pins east), pin channel, B1 (pins west),       x 160.6 to 324.6,
+                   B2 (pins east), pin channel, B3 (pins west)        y 186.5 to 270.5
+south-east         B4 (pins east), pin channel, map (pins west)       x 259.1 to 324.6, y 0.6 to 84.6
+frame hub          write fan-out, read buses, clip and detect front   x 160.6 to 324.6,
+                   ends, integrator window logic, no CA cell          y 84.6 to 186.5
+ingest and banks   input registers at the keep-out's east side,       x 65.0 to 160.6, y 84.6 to
+                   ingest front end, four bank pairs, each facing     270.5, banks from x 91.2 and
+                   a channel with its accumulators, finalizers        y 210.5
+CA                 ``pkf_ca_array``, stages in order west to east     x 65.0 to 258.1, y 0.5 to 84.5
+output             record formatting, output FIFO                     east edge, y 84.6 to 186.5
 control            APB bridge, registers, reset synchronizers,        south-west corner
                    clock entry
-=================  =================================================  ==========================
+=================  =================================================  ==============================
 
 Macros keep N or FN orientation and are not rotated. The kit's macros have
 their pins on the west edge. N leaves them facing west and FN east, toward the
@@ -639,12 +719,14 @@ logic they serve.
 M4 and M6 run east-west and M5 and M7 north-south. The four engine buses (the
 256-bit write bus and three 256-bit read buses, 1,024 bits) cross the hub
 east-west on M4 and M6, and over the north row's macro bodies on M6, since the
-macros block only M1 to M4. The 42 um hub band holds 875 M4 tracks and 656 M6
-tracks, of which 492 remain after the reserved tracks. The 84 um macro row adds
-984 usable M6 tracks. Each pin channel between two facing buffers takes 1,046
-M4 pins, more than the 933 vertical tracks of a 15.5 um channel, and pins also
-escape upward over the macro bodies on M5 to M7. Channel track counts are
-recomputed from the first synthesis and kept in the run records.
+macros block only M1 to M4. The channel counts below are those of run 11's
+placed macros, with every fourth M6 and M7 track taken out. The hub band,
+102.0 um high, holds 2,124 free M4 and 1,195 free M6 tracks east-west for the
+1,591 frame-buffer nets. Each pin channel between two facing buffers, 15.5 um
+wide, takes 1,046 pins against 935 vertical tracks inside it (M3, M5 and M7),
+so pins also escape upward over the macro bodies on M5 and M7, which offer
+2,164 more. The B4 and map channel takes 790 pins against 935 tracks, and each
+bank pair's 14.0 um channel 416 pins against 844 tracks.
 
 Signals use M1 to M7. Power uses M8 and M9 straps with via stacks down to the
 M1 and M2 rails and the macros' M4 power pins. Each stack's M6 and M7 shapes
