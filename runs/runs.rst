@@ -54,3 +54,29 @@ Records:
 * r11_release.rst: the whole make signoff from a clean clone of f609b70 with
   the sign-off verdict; probes on its databases (north-channel blockage,
   packed trunk chains, ring decoder) and run 12 to the route repair.
+* r13_release.rst: the whole make signoff with the fixed outline and the
+  closure fixes: scan chains by clock-gate branch, the load-slew split, the
+  reset ports' hold in shift mode, the DEF rewrite before streaming; the
+  register-stage probe on the frame buffers.
+
+RTL changes after the freeze
+============================
+
+The RTL was frozen at commit 73666c2, whose last change gave the sequencer's
+acceptance order a reset. The later RTL changes, each with the report that
+called for it, are listed in the following table. Run 08 contains none of
+them, run 09 the first two, and runs 10 to 13 all of them.
+
+==================  ===================================================================================================================  ===============================================================================
+commit              change                                                                                                               reason
+==================  ===================================================================================================================  ===============================================================================
+464ca93             clock-gate enables of 13 gates from a local register of the core reset                                               worst setup paths of runs 06 to 08, from the core reset into the gates' enables
+960dd70             constant record and summary markers added at the output                                                              sign-off's rtl check: a constant bit had no netlist partner
+3143aa4 to b59f0d8  row clock gates on register files, two result bits per divider and root stage, narrower delay line, shared rotation  sign-off's size check: 160,920 logic cells against 150,000, then 146,046
+396ec67             bank selection of the statistics fronts registered one stage ahead                                                   worst placed and tree-stage setup paths of run 09 in the sum-of-squares trees
+==================  ===================================================================================================================  ===============================================================================
+
+The first two keep every port cycle-exact against the frozen RTL on all
+bench runs, except m_axis_tdata[63] while m_axis_tvalid is low, and the size
+changes keep the AXI-Stream and APB outputs cycle-exact on all twelve bench
+runs, in side-by-side simulations that are not committed.

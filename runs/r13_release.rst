@@ -1,0 +1,128 @@
+.. ----------------------------------------------------------------------
+.. r13_release.rst: run 13, whole make signoff with the closure fixes
+.. ----------------------------------------------------------------------
+
+=======================================
+Run 13: make signoff with closure fixes
+=======================================
+
+1. Run
+======
+
+Run 13 is a whole ``make signoff SIGNOFF_ARGS=--record`` with THREADS=14 in a
+clean clone of commit 813f4c7 under /var/cache, with an empty build folder.
+Two faults stopped it at the clock tree, and it was continued in the same
+clone from the tree stage with three later commits of main applied
+(d45f520, 9b18f14 and befe0b7, as b6c7107, ebdc5d1 and 7cc87e4 in the clone).
+They change only flow/scripts/cts.tcl, scan_chains.tcl and route_repair.tcl,
+so the stages before the tree are those of 813f4c7:
+
+* the tree stage's repair_design stopped with EST-0104 (inconsistent
+  parasitics) once registers had been moved off branch nets by database
+  edits. The parasitics are now estimated again after the move (d45f520),
+* the scan chains were reordered by clock-gate branch after a probe on run
+  11's placement (9b18f14), and the tree stage was run again,
+* the load-slew split of the route repair would have stopped the same way
+  before the hold repair, and runs after it since (befe0b7).
+
+The fixes since run 11 that the run carries are listed in the following
+table.
+
+==============================================  =======  ======================================
+fix                                             commit   class it addresses
+==============================================  =======  ======================================
+north pin channels blocked in global placement  820cd27  setup on the frame-buffer read nets
+trunk delay chains packed beside their gates    98faa65  clock-trunk layers
+38 ps hold uncertainty at SRAM clock pins       4ec03f7  hold at the SRAM input pins
+ECO extraction in a session of its own          932c3d7  routing and DRC markers (lost patches)
+outline fixed at 325.134 x 271.080 um           813f4c7  outline goal
+reset ports' hold timed as in shift mode        813f4c7  shift-mode hold into the synchronizers
+load-slew split of resistive nets               813f4c7  slew in u_record_out
+registers moved off branch nets                 813f4c7  clock-pin slew
+DEF paths split before streaming                813f4c7  M2 shapes missing from the GDS, LVS
+scan chains by clock-gate branch                9b18f14  hold buffers on shift paths
+==============================================  =======  ======================================
+
+2. Placement, tree and global route
+===================================
+
+Synthesis, floorplan and placement repeat run 12 exactly at the fixed outline
+(48.0% starting utilization, 156,241 placed cells, setup -29.7 ps and TNS
+-305.5 ps on the placement estimate at SS). The tree stage moved 5 registers
+off branch nets and packed all 297 trunk delay chains (largest move 5.67 um).
+
+The scan order decided the tree stage's hold repair, on the same placement:
+
+===================================  =================  ==================
+figure after the tree stage          chains by leaf     chains by branch
+===================================  =================  ==================
+scan links between gate branches     not counted        1,289
+hold endpoints before repair         8,250              5,240
+hold buffers inserted                17,006             5,042
+hold WNS, TNS at FF                  -32.1 ps, -1,071   -3.7 ps, -19.0
+setup WNS at SS                      +2.9 ps            -0.7 ps
+instances                            190,481            184,824
+===================================  =================  ==================
+
+The longer chains cost routing: global route overflowed 143 times on M3 and
+once on M6, where run 12's global route of the same placement had 1. Setup
+at global route was -64.6 ps (TNS -1,247.8 ps), worst from
+``g_bank[3].u_ring_bank.lim_data_valid_reg`` into a bank's clock-gate enable,
+and hold -88.2 ps at FF before the route repair. No clock-trunk guide lies
+below M6.
+
+3. Setup probe: registers beside the frame buffers
+=================================================
+
+The frame-buffer paths are the plan's named risk: run 11 failed setup at SS
+from B0's read data across the north row into the detect register, and run
+12's global route from the shared write-data register into B0. An RTL variant
+gave each buffer its own write-data register, loaded only for a write to it,
+and a 256-bit read-capture register clocked only in the cycle its data
+returns, with every read port at three cycles as before. It passed the
+function bench (16 of 16 items, frame latency 1,156 cycles in the workload
+run) and the size check (147,780 logic cells), and was taken to global route
+beside run 13 in a build folder of its own:
+
+==============  ====================  =======================  ======================================
+stage           run 12                register variant         worst path of the variant
+==============  ====================  =======================  ======================================
+placed          -29.7 ps              -12.6 ps                 statistics front, not the frame store
+after the tree  +3.8 ps               -2.8 ps                  automaton output into the detect front
+global route    -60.0 ps, overflow 1  -115.5 ps, overflow 154  read capture into the detect compare
+==============  ====================  =======================  ======================================
+
+Every SRAM pin path had slack at global route (write data pins +79 to +470
+ps, read data into the captures +284 to +466 ps), but the long wire moved
+behind the new registers and stayed too long. The placer did not keep the
+registers beside their buffers: B4's read captures lay in the hub near y 167
+um, 80 um from B4, and the write registers of B1 and B2 were spread over
+the die. The capture-to-detect path then held the long wire, the AND-OR and
+the threshold compare in one cycle (-133 ps), and the ingest register to the
+write registers of B3 and B4 missed by about 100 ps, 130 ps of it clock skew
+between the ungated ingest register and the new gated branches. A variant
+that also registers the detect port synthesized to 148,310 cells and passed
+the bench, but was not taken through the flow. Registering all three ports
+(four-cycle reads) came to 150,340 cells, over the size limit of 150,000.
+
+The variants are not kept: at global route they are worse than the flow
+without them. A register stage helps only with placement rules that hold each
+register beside its buffer's pin channel and with the new gated branches
+balanced against the ingest register, and neither has been written.
+
+4. Incremental detailed route on a routed database
+==================================================
+
+A post-route ECO that sizes or adds cells needs the router to take the
+changed nets alone. On run 11's final database, with 20 hold buffers added
+and one driver upsized, global_route -start_incremental and -end_incremental
+rerouted 41 nets with no overflow, and the whole round to the end of the
+global route took 4 minutes and 7.7 GB (flow/scripts/eco_route.tcl). The
+detailed route that followed, at 6 threads, ran pin access on every
+instance (2 minutes, 8.9 GB), track assignment of all 1.5 million wires and
+then its first pass over every box of the die: 10% of that pass after 2
+minutes at 32 GB. It was stopped there, because run 13's route repair was
+losing its memory to it. The installed router therefore does not route a
+few nets alone on a routed database. An ECO round with new cells costs one
+whole first pass, about 20 to 25 minutes and most of the machine's memory by
+this measure, and the ECO stage still swaps threshold voltages only.
