@@ -13,13 +13,15 @@ extensions only at its two ends, so the half-width extension that the
 database keeps at the inner point is lost, and the GDS misses the last
 few nanometres of the wire (run 11: 24 such stubs on M2). Each segment
 that touches a point with an explicit extension is therefore written as a
-path of its own, which both readers draw alike.
+path of its own, which both readers draw alike. The router's patches
+(RECT after a point) are kept with their point.
 """
 
 import re
 import sys
 
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
+PATCH = re.compile(r"RECT\s*\(\s*-?\d+\s+-?\d+\s+-?\d+\s+-?\d+\s*\)")
 VIA = re.compile(r"VIA(\d)(\d)$")
 PATH_START = re.compile(r"^(\s*)(\+ ROUTED|NEW)\s+(M\d+)\s+(.*?)\s*(;?)\s*$")
 
@@ -33,6 +35,11 @@ def tokens(text):
     while position < len(text):
         if text[position].isspace():
             position += 1
+            continue
+        match = PATCH.match(text, position)
+        if match:
+            yield ("patch", match.group(0))
+            position = match.end()
             continue
         match = POINT.match(text, position)
         if match:
@@ -71,6 +78,13 @@ def split_path(indent, prefix, layer, body, end):
     subpath = 0
     pending_split_after = False
     for kind, value in tokens(body):
+        if kind == "patch":
+            # A patch is drawn relative to the point before it and stays
+            # in that point's run.
+            if last is None:
+                raise DefError("a path starts with a patch")
+            current.append(value)
+            continue
         if kind == "via":
             current.append(value)
             layer_now = other_layer(value, layer_now)

@@ -21,7 +21,7 @@ def test_stub_after_inner_point_is_split(tmp_path):
     result = run(CASES / "def_paths_stub.def", target)
     assert result.returncode == 0, result.stderr
     assert target.read_text() == (CASES / "def_paths_stub.expect.def").read_text()
-    assert "3 paths split" in result.stdout
+    assert "4 paths split" in result.stdout
 
 
 def test_unknown_item_fails(tmp_path):

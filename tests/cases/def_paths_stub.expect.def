@@ -1,4 +1,4 @@
-NETS 2 ;
+NETS 3 ;
     - net17063 ( u_apb_bridge.bus_wdata\[4\]_reg SE )
       + ROUTED M1 ( 25713 5283 ) VIA12
       NEW M2 ( 26181 3465 ) VIA23 ( * 2115 ) ( * 1665 ) VIA23 ( 26790 * )
@@ -8,4 +8,7 @@ NETS 2 ;
       + ROUTED M3 ( 204525 28395 ) ( * 28503 ) VIA23 ( 204630 * )
       NEW M2 ( 204630 28503 ) ( 204633 * 0 )
       NEW M2 ( 204633 28503 0 ) ( * 28600 ) ;
+    - net9 ( place9 Y )
+      + ROUTED M2 ( 1000 2000 ) RECT ( -9 -9 9 9 ) ( 1600 * )
+      NEW M2 ( 1600 2000 ) ( 1603 * 0 ) RECT ( 0 -9 6 9 ) VIA23 ;
 END NETS
