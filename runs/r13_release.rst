@@ -51,18 +51,28 @@ Synthesis, floorplan and placement repeat run 12 exactly at the fixed outline
 -305.5 ps on the placement estimate at SS). The tree stage moved 5 registers
 off branch nets and packed all 297 trunk delay chains (largest move 5.67 um).
 
-The scan order decided the tree stage's hold repair, on the same placement:
+The scan order decided the tree stage's hold repair, on the same placement.
+The tree stage was first run with the chains ordered by leaf alone, then
+again with them ordered by branch:
 
-===================================  =================  ==================
-figure after the tree stage          chains by leaf     chains by branch
-===================================  =================  ==================
-scan links between gate branches     not counted        1,289
-hold endpoints before repair         8,250              5,240
-hold buffers inserted                17,006             5,042
-hold WNS, TNS at FF                  -32.1 ps, -1,071   -3.7 ps, -19.0
-setup WNS at SS                      +2.9 ps            -0.7 ps
-instances                            190,481            184,824
-===================================  =================  ==================
+================================  ===================  =================
+figure after the tree stage       chains by leaf       chains by branch
+================================  ===================  =================
+scan links between gate branches  not counted          1,289
+hold endpoints before repair      8,250                5,240
+hold buffers, repair's message    17,006               5,042
+hold buffers in the database      not counted          11,300
+instances                         190,481              184,824
+hold WNS, TNS at FF               -32.1 ps, -1,071 ps  -3.7 ps, -19.0 ps
+setup WNS at SS                   +2.9 ps              -0.7 ps
+================================  ===================  =================
+
+The repair's closing message and the database disagree on the second run:
+the database holds 11,300 cells named by the hold repair, which the hold
+classes of ``make hold-classes`` count, where the message gives 5,042. The
+instance count fell by 5,657 between the two runs, so the branch order saved
+about a third of the tree stage's hold buffers. On run 11's placement the
+same change had taken the instances after the tree from 183,922 to 179,092.
 
 The longer chains cost routing: global route overflowed 143 times on M3 and
 once on M6, where run 12's global route of the same placement had 1. Setup
@@ -72,7 +82,7 @@ and hold -88.2 ps at FF before the route repair. No clock-trunk guide lies
 below M6.
 
 3. Setup probe: registers beside the frame buffers
-=================================================
+==================================================
 
 The frame-buffer paths are the plan's named risk: run 11 failed setup at SS
 from B0's read data across the north row into the detect register, and run
@@ -126,3 +136,50 @@ losing its memory to it. The installed router therefore does not route a
 few nets alone on a routed database. An ECO round with new cells costs one
 whole first pass, about 20 to 25 minutes and most of the machine's memory by
 this measure, and the ECO stage still swaps threshold voltages only.
+
+5. Route repair, detailed route and ECO
+=======================================
+
+The route repair added 5,237 hold buffers, split one net of 85 loads into 8
+groups behind their own buffers for load slew, and left hold at -10.9 ps at
+FF on the global-route estimate (RSZ-0064). The detailed route ended after 1
+hour 4 minutes at 47.7 GB with one violation, an M2 spacing between
+``net13975`` and B4's east edge at (292.374, 78.174) um, which 33 further
+iterations did not remove. The ECO stage then swapped 734 cells to faster
+threshold flavours in four rounds on the extracted design:
+
+==============================  ==============  =============  ===============================
+figure (flow's STA, extracted)  before the ECO  after the ECO  run 11 after the ECO
+==============================  ==============  =============  ===============================
+setup WNS at SS                 -81.0 ps        -2.0 ps        -76.0 ps before, -68.0 ps after
+setup TNS at SS                 -1,285.3 ps     -2.0 ps        -123.7 ps
+hold WNS at SS                  -14.0 ps        -14.0 ps       -6.2 ps
+hold WNS at FF                  -15.3 ps        -15.3 ps       -28.5 ps
+hold TNS                        -998.2 ps       -998.9 ps      \-
+==============================  ==============  =============  ===============================
+
+The worst setup path after the ECO is in the ring decoder of the detect
+front (``u_detect_front.buf_address[0]_reg`` to ``pixel_ring[39]_reg``, -2.0
+ps). No frame-buffer path is among the worst 20. Hold misses stay at SRAM
+input pins, scan links and pixel input registers, the classes that the hold
+repair left at the route repair. The hold buffers of the tree and the route
+repair by class, at FF, are given in the following table (``make
+hold-classes`` on run 13's databases).
+
+====================  ==========  ============  ======================
+class                 tree stage  route repair  run 11, tree and route
+====================  ==========  ============  ======================
+scan shift            2,214       851           6,312 and 3,062
+SRAM input            2,849       1,744         2,456 and 130
+port                  1,878       546           1,871 and 556
+register to register  4,350       2,095         2,418 and 2,145
+total                 11,300      5,237         13,057 and 5,893
+====================  ==========  ============  ======================
+
+Scan shift fell from 9,374 buffers to 3,065 with the chains ordered by
+branch. The SRAM inputs took more: the 38 ps of extra hold uncertainty at
+the SRAM clock pins in the route repair asked for 1,744 buffers there, and
+the register-to-register class grew with the gated-to-gated paths of the
+balanced tree. The clock tree at FF on the placement estimate spans 394 to
+472 ps over the gated registers and 409 to 454 ps over the ungated ones, and
+the SRAM clock pins 408 to 440 ps.
