@@ -11,11 +11,12 @@ Run 13: make signoff with closure fixes
 
 Run 13 is a whole ``make signoff SIGNOFF_ARGS=--record`` with THREADS=14 in a
 clean clone of commit 813f4c7 under /var/cache, with an empty build folder.
-Two faults stopped it at the clock tree, and it was continued in the same
-clone from the tree stage with three later commits of main applied
-(d45f520, 9b18f14 and befe0b7, as b6c7107, ebdc5d1 and 7cc87e4 in the clone).
-They change only flow/scripts/cts.tcl, scan_chains.tcl and route_repair.tcl,
-so the stages before the tree are those of 813f4c7:
+Two faults stopped it at the clock tree and one at the GDS, and it was
+continued in the same clone with four later commits of main applied
+(d45f520, 9b18f14, befe0b7 and 631b43d, as b6c7107, ebdc5d1, 7cc87e4 and
+dc40021 in the clone). They change only flow/scripts/cts.tcl,
+scan_chains.tcl, route_repair.tcl and def_paths.py, so every stage before
+the one a commit touches is that of 813f4c7:
 
 * the tree stage's repair_design stopped with EST-0104 (inconsistent
   parasitics) once registers had been moved off branch nets by database
@@ -23,7 +24,11 @@ so the stages before the tree are those of 813f4c7:
 * the scan chains were reordered by clock-gate branch after a probe on run
   11's placement (9b18f14), and the tree stage was run again,
 * the load-slew split of the route repair would have stopped the same way
-  before the hold repair, and runs after it since (befe0b7).
+  before the hold repair, and runs after it since (befe0b7),
+* the DEF rewrite before streaming stopped on the router's patches (RECT),
+  which the final DEF now holds since the ECO stage keeps them, and keeps
+  them with their point since (631b43d). The GDS was then streamed again
+  and the sign-off run started at 08:38.
 
 The fixes since run 11 that the run carries are listed in the following
 table.
