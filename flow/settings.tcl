@@ -207,7 +207,10 @@ set route_slew_margin_percent        10
 # Nets whose wire takes a load over the derated slew limit are split into
 # groups of loads, each behind its own buffer (rules.tcl, split_slow_nets).
 set max_transition_ps                320
-set route_load_slew_margin_percent   15
+# Run 13 split only nets over 272 ps here; a 56-load net that passed read
+# 0.352 ns at SS and 0.364 ns at FF on the extracted route, so the estimate
+# runs 30% or more short on such nets.
+set route_load_slew_margin_percent   35
 set load_slew_group_size             16
 set load_slew_buffer                 BUFx4f_ASAP7_75t_L
 set route_cap_margin_percent         10

@@ -1037,12 +1037,21 @@ module pkf_detect_front #(
     end
   end
 
+  // The entry's iteration field is four bits wide and the automaton counts
+  // ITERATION of them. Only those are stored: the field's upper bits are
+  // constant, so no register holds them and no start state can set them.
+  logic [62:48]         push_upper;
+  logic [ITERATION-1:0] push_iteration;
+  logic [43:0]          push_lower;
+
   always_ff @(posedge clk) begin
     if (!stall & lookup_valid) begin
-      push_entry <= {lookup_tag, lookup_x, lookup_row, 4'(lookup_iteration), peak_ring,
-                     peak_background, lookup_usable};
+      {push_upper, push_iteration, push_lower} <= {lookup_tag, lookup_x, lookup_row, lookup_iteration,
+                                                   peak_ring, peak_background, lookup_usable};
     end
   end
+
+  assign push_entry = {push_upper, 4'(push_iteration), push_lower};
 
   // ======================================================================
   // Checks

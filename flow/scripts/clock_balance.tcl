@@ -118,6 +118,57 @@ proc macro_clock_pins {} {
     return $pins
 }
 
+# A clock gate whose only sinks are SRAM clock pins is moved beside them.
+# Global placement weighs no clock net, so it places such a gate by its
+# enable and test inputs alone: run 13 put the frame buffers' gates in the
+# row along the die's north edge, up to 136 um of wire from the SRAM clock
+# pin, and that wire gave 0.489 ns of slew at SS on the gate's output. The
+# tree builder then reaches the gate at its new place, and the enable, whose
+# setup slack was 288 ps or more, takes the long wire. Returns the number
+# of gates moved; the caller legalizes.
+proc place_macro_gates {report} {
+    set macro_pins [dict create]
+    foreach iterm [macro_clock_pins] {
+        dict set macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+    set moved 0
+    foreach iterm [macro_clock_pins] {
+        set net [$iterm getNet]
+        set driver ""
+        set sinks {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other } else { lappend sinks $other }
+        }
+        if {$driver eq ""} continue
+        set gate [$driver getInst]
+        if {![is_clock_gate $gate] || [$gate getPlacementStatus] ne "PLACED"} continue
+        set all_macro 1
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $sinks {
+            if {![dict exists $macro_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]} { set all_macro 0 }
+            lassign [$sink getAvgXY] found x y
+            if {!$found} { lassign [[$sink getInst] getLocation] x y }
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {!$all_macro || [llength $sinks] == 0} continue
+        set x [expr {int($sum_x / [llength $sinks])}]
+        set y [expr {int($sum_y / [llength $sinks])}]
+        lassign [$gate getLocation] old_x old_y
+        set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]
+        # Sinks of one gate are the pins of one SRAM; a gate already within
+        # a few rows of them stays.
+        if {$distance < 5.0} continue
+        $gate setLocation $x $y
+        incr moved
+        puts $report [format "%-60s moved %7.1f um to %8.3f %8.3f" [$gate getName] $distance \
+                          [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    puts $report "clock gates moved beside their SRAM clock pins: $moved"
+    return $moved
+}
+
 # The SRAM clock pins are delayed to the registers' mean latency, so that
 # the SRAMs sit in the same skew window as the registers. A chain in front
 # of the heavy SRAM clock pin delays about twice as much per buffer as in

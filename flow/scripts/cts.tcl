@@ -19,6 +19,15 @@ apply_placement_padding
 # Clock tree
 # ======================================================================
 
+# Clock gates of the SRAMs go beside the SRAM clock pins first, so that
+# the tree reaches them there (clock_balance.tcl).
+set report [open $report_dir/cts_macro_gates.txt w]
+if {[place_macro_gates $report] > 0} {
+    detailed_placement -max_displacement $legalize_displacement_um
+}
+close $report
+puts [exec cat $report_dir/cts_macro_gates.txt]
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter_um \

@@ -17,6 +17,22 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl
 source $flow_dir/scripts/eco_round.tcl
 source $flow_dir/scripts/clock_balance.tcl
+# One hold round. SRAM input pins lost 20 to 30 ps of hold at FF from this
+# estimate to the extracted route (run 11), more than other endpoints, so
+# their clock pins get a larger hold uncertainty for the repair only.
+proc repair_hold_round {} {
+    global route_macro_hold_uncertainty_ps route_hold_margin_ps hold_buffer_percent
+    foreach iterm [macro_clock_pins] {
+        set_clock_uncertainty -hold $route_macro_hold_uncertainty_ps [sta_pin $iterm]
+    }
+    time_reset_hold
+    repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+    untime_reset_hold
+    foreach iterm [macro_clock_pins] {
+        unset_clock_uncertainty -hold [sta_pin $iterm]
+    }
+}
+
 open_stage 5_2_grt [list $slow_corner $fast_corner]
 set block [ord::get_db_block]
 open_clocked_session
@@ -42,18 +58,7 @@ global_route -start_incremental
 # rerouted nets crossed the crowded channels.
 repair_design -slew_margin $route_slew_margin_percent -cap_margin $route_cap_margin_percent
 
-# SRAM input pins lost 20 to 30 ps of hold at FF from this estimate to the
-# extracted route (run 11), more than other endpoints, so their clock pins
-# get a larger hold uncertainty for this repair only.
-foreach iterm [macro_clock_pins] {
-    set_clock_uncertainty -hold $route_macro_hold_uncertainty_ps [sta_pin $iterm]
-}
-time_reset_hold
-repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_percent
-untime_reset_hold
-foreach iterm [macro_clock_pins] {
-    unset_clock_uncertainty -hold [sta_pin $iterm]
-}
+repair_hold_round
 
 # Nets whose wire takes a load over the derated slew limit are split last.
 # The split edits the database outside the resizer, whose repairs would
@@ -65,8 +70,25 @@ puts "route repair: $split_nets nets split for load slew"
 eco_legalize $snapshot
 set changed_cells [llength [eco_changed_instances $snapshot]]
 set changed_nets [llength [eco_changed_nets $snapshot]]
-global_route -end_incremental -congestion_report_file $report_dir/5_3_route_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/5_3_route_first_congestion.rpt
 puts "route repair: $changed_cells cells new, resized or moved; $changed_nets nets changed"
+
+# Legalizing the repair's buffers moved 66,869 cells by up to 17.1 um in
+# run 13, and the incremental route that followed gave other wires: hold at
+# FF went from the repair's margin of +10 ps to -10.87 ps on this estimate
+# and to -15.3 ps at sign-off, on 237 endpoints whose setup slack at SS
+# was 150 ps or more. A second hold round on the legal placement and its
+# routes repairs that drift; its few buffers move few cells.
+estimate_parasitics -global_routing
+write_timing_summary $report_dir/5_3_route_first_round.txt [list $slow_corner $fast_corner]
+puts [exec cat $report_dir/5_3_route_first_round.txt]
+set second_snapshot [eco_snapshot]
+global_route -start_incremental
+repair_hold_round
+eco_legalize $second_snapshot
+set second_cells [llength [eco_changed_instances $second_snapshot]]
+global_route -end_incremental -congestion_report_file $report_dir/5_3_route_repair_congestion.rpt
+puts "route repair, second hold round: $second_cells cells new, resized or moved"
 
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/5_3_route_after_repair.txt [list $slow_corner $fast_corner]
@@ -79,6 +101,7 @@ sta::redirect_file_end
 set report [open $report_dir/5_3_route_repair.txt w]
 puts $report "cells new, resized or moved: $changed_cells"
 puts $report "nets changed: $changed_nets"
+puts $report "second hold round, cells new, resized or moved: $second_cells"
 puts $report "instances: [llength [$block getInsts]]"
 close $report
 global_connect
