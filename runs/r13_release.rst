@@ -188,3 +188,60 @@ the register-to-register class grew with the gated-to-gated paths of the
 balanced tree. The clock tree at FF on the placement estimate spans 394 to
 472 ps over the gated registers and 409 to 454 ps over the ungated ones, and
 the SRAM clock pins 408 to 440 ps.
+
+6. Sign-off
+===========
+
+The sign-off command ran on the final database from 08:38 and ended after
+6,904 s (its own lines)::
+
+   FAIL  rtl          6 of 7 items passed, 1447 s
+           fail random: 1 differences from the RTL in 64 random runs of 20000 cycles: m_axis_tdata[41] in cycle 0
+   FAIL  drc          3 of 4 items passed, 1467 s
+           fail pending/*: nothing fails under the pending row brisk_pkf:drc: remove the row
+   OPEN  electrical   7 of 13 items passed, 2949 s
+           fail slew/func/SS: 59 pins over; worst u_frame_store.g_gate[0].u_gate.u_cell/GCLK 0.4894 ns (at most 0.32)
+           fail slew/func/FF: 95 pins over; worst u_peak_queue.g_entry[22].entry[59]_reg/D 0.3638 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 2958 s
+           fail setup/func/SS: -0.002023 ns (at least 0), u_detect_front.buf_address[0]_reg/QN to u_detect_front.pixel_ring[39]_reg/D; 1 of 70960 endpoints miss
+           fail hold/func/SS: -0.014183 ns (at least 0), scan_in[9] to u_detect_front.g_history[16].entry[79]_reg/SI; 4 of 70953 endpoints miss
+           fail hold/func/TT: -0.011021 ns (at least 0), u_ingest_front.acc_square[15]_reg/QN to g_bank[0].u_ring_bank.g_side[0].square_1[15]_reg/D; 69 of 70953 endpoints miss
+           fail hold/func/FF: -0.015298 ns (at least 0), clip_ring[52]_reg/QN to u_clip_front.ring_1[10][2]_reg/D; 237 of 70953 endpoints miss
+   PASS  macros       15 of 15 items passed, 4054 s
+   PASS  ir           2 of 2 items passed, 4370 s
+   FAIL  clocks       16 of 17 items passed, 5376 s
+           fail pending/*: nothing fails under the pending row brisk_pkf:clocks: remove the row
+   FAIL  sdc          21 of 22 items passed, 5377 s
+           fail pending/*: nothing fails under the pending row brisk_pkf:sdc: remove the row
+   OPEN  routing      5 of 6 items passed, 6879 s
+           fail rules/Metal_Spacing/M2: 1 in build/signoff/brisk_pkf/routing/violations.txt: inst:u_frame_store.u_buffer_4.u_macro and net13975 at 292.380 78.183 um
+   SIGNOFF FAIL brisk_pkf (not signed off): 20 passed; failed: rtl, drc, lvs, clocks, sdc; open: routing, slack, electrical
+
+DRC, LVS, clocks and sdc failed only on their pending rows, which run 11's
+misses had called for and which run 13 no longer needed. The clocks check
+gives port skew of 24.3 ps at SS against 45.45 ps and a clock-pin slew of
+53.4 ps at TT against 60 ps; the IR check 1.83% on VDD and 1.99% on VSS
+against 2%; the power check 113.9 mW on the workload at TT.
+
+Each remaining miss and its cause, as read from the reports:
+
+=====================  ==================================================================  ==============================================================
+miss                   cause                                                               fix for the next run (commit dfe7a35)
+=====================  ==================================================================  ==============================================================
+rtl random run         the queue entry's iteration field is four bits, the automaton       the RTL stores the three counted bits only and ties the
+                       counts three; bit 47 of the push register had a constant input,     fourth
+                       so synthesis tied it, while the RTL's register could start at 1
+hold at FF, TT, SS     the route repair's margin held on its own estimate, but the         a second hold round on the legal placement and its routes
+                       legalization of its 5,237 buffers moved 66,869 cells (up to
+                       17.1 um) and the incremental route gave other wires: FF hold
+                       went from the +10 ps margin to -10.87 ps on the same estimate.
+                       All 237 FF endpoints had 150 ps or more of setup slack at SS
+slew on gate outputs   global placement put four frame-buffer clock gates in the die's     the SRAM clock gates are placed beside their SRAM clock pins
+                       north row, 8 to 177 um from their SRAM clock pin; 85 um of wire      before the tree; the enables had 288 ps or more of setup
+                       behind an ICGx1 gave 0.489 ns                                        slack
+slew on wide nets      two placement buffers each drive 56 and 92 loads; the split         the split's margin from 15% to 35%
+                       passed them at under 272 ps on the estimate, extracted 0.33 to
+                       0.36 ns
+setup -2.0 ps          ring decoder path, left by the ECO's last round                      none specific
+router violation       one M2 spacing at B4's east edge that 33 iterations kept            none specific
+=====================  ==================================================================  ==============================================================

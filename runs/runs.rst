@@ -5,7 +5,8 @@ Runs
 Every run that decided something is listed in the following table. Figures
 are at SS 0.63 V 100 C with the functional constraints, 5% derates and 27 ps
 of setup uncertainty, with ideal clocks before the clock tree. Hold is at FF. A dash marks a
-figure that the stage does not give.
+figure that the stage does not give. The DRC column counts the markers that sign-off judges;
+run 13's commit is 813f4c7 with four later flow commits applied in its clone.
 
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overflow  DRC      cells, area               hold buffers
@@ -22,6 +23,7 @@ run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overfl
 10   c340bd8        5          routed, GDS    -117.1    -294.3    -17.8   9         0        156,424 placed            \-
 11   f609b70        5          sign-off run   -68.0     -123.7    -28.5   177       61022    155,041 placed            13,057 tree, 5,893 route
 12   98faa65        5          route repair   -72.4     -2,160.3  +9.3    1         \-       190,463 instances         16,993 tree, 5,635 route
+13   813f4c7+4      5          sign-off run   -2.0      -2.0      -15.3   144       0        156,241 placed            11,300 tree, 5,237 route
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:

@@ -25,7 +25,7 @@ The block is not signed off. Run 13 is the latest whole `make signoff`, from a c
 813f4c7 with the flow fixes of commits d45f520, 9b18f14, befe0b7 and 631b43d cherry-picked into the clone (its head, dc40021, is not on main)
 (runs/r13_release.rst). It took the design at the fixed outline through synthesis, scan, placement,
 the tree, global route, route repair, detailed route, the ECO swaps and the final database and GDS.
-The sign-off command ran on it from 08:38; at this commit its verdict had not come, and these checks had ended: lock, size, structure, bench, design, coverage, equivalence, mutants, gate simulation, placement, grid, crossings, power, parasitics and corners pass; DRC and LVS pass apart from their stale pending rows (no marker class beyond a stock block's, no missing GDS shape); rtl fails (one random-run difference on m_axis_tdata[41] in cycle 0, not diagnosed); slack and electrical stay open. Setup is -2.0 ps at SS on one endpoint (ring decoder) and met at TT; hold misses by -15.3 ps at FF (237 endpoints), -11.0 ps at TT and -14.2 ps at SS, and the shift-mode reset hold is met. The routing, clocks, sdc, macros and IR checks had not ended.
+Its sign-off verdict is SIGNOFF FAIL: rtl fails on one random-run difference (m_axis_tdata[41] in cycle 0); slack, electrical and routing stay open; DRC, LVS, clocks and sdc failed only on pending rows that run 11 had called for and run 13 no longer needed, now removed. The other 20 checks pass. Setup is -2.0 ps at SS on one endpoint (ring decoder) and met at TT; hold misses by -15.3 ps at FF (237 endpoints), -11.0 ps at TT and -14.2 ps at SS, and the shift-mode reset hold is met. The causes and the fixes of commit dfe7a35 are in the record's section 6. Run 14, a whole `make signoff` from a clean clone of dfe7a35, had not ended at this commit.
 
 Closed:
 - Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5.
@@ -48,10 +48,12 @@ Open (signoff/pending holds each with its figure):
 - Hold at FF, TT and SS (-15.3, -11.0, -14.2 ps), at SRAM inputs, pixel and scan ports and register-to-register paths.
 - Setup -2.0 ps at SS on one ring-decoder endpoint.
 - Slew: 59 to 95 pins over 0.32 ns (frame-store clock gate outputs 0.489 ns at SS, peak-queue entry bit 59 at 0.364 ns at FF).
-- rtl check: one random-run difference on m_axis_tdata[41] in cycle 0.
+- rtl check: one random-run difference on m_axis_tdata[41] in cycle 0, from the queue entry's
+  iteration bit 3, a register in the RTL and a tie in the netlist; fixed in the RTL at dfe7a35, not
+  yet judged on a whole run.
+- Routing: one M2 spacing violation at B4's east edge, left by the detailed route.
 - Rule report: 1,424 clock-trunk shapes below M6 beyond pin access (5,499 in run 11); its low-trunk-wire bad-input case cannot show a failure while the item fails.
 - Clock insertion 677.5 ps mean at SS, over the plan's 600 ps budget.
-- The routing, clocks, sdc, macros and IR checks of run 13 had not ended; the pending rows keep run 11's figures for them.
 - Release 1.0 waits for the sign-off.
 
 ## Targets and results
@@ -73,23 +75,23 @@ says otherwise; runs/runs.rst lists every run.
 | hold WNS at FF, TT, SS, func | slack at least 0 | -15.3, -11.0, -14.2 ps | run 13 | 813f4c7+4 |
 | hold WNS in shift | slack at least 0 | -15.3 ps at FF (functional paths); reset inputs met | run 13 | 813f4c7+4 |
 | slew, capacitance | 0.32 ns, Liberty limits | 59 pins over at SS, 95 at FF (worst 0.489 ns) | run 13 | 813f4c7+4 |
-| port skew from the mean arrival | at most 45.45 ps | not yet judged in run 13 (run 11: 47.4 ps) | run 13 | 813f4c7+4 |
-| clock pin transition | at most 60 ps | CLOCK_59 pins over at SS, 95 at FF (worst 0.489 ns) | run 13 | 813f4c7+4 |
+| port skew from the mean arrival | at most 45.45 ps | 24.3 ps at SS | run 13 | 813f4c7+4 |
+| clock pin transition | at most 60 ps | 53.4 ps at TT | run 13 | 813f4c7+4 |
 | clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 632.3, 677.5, 752.6 ps; spread 120.3 ps | run 13, rule report | 813f4c7+4 |
 | hold buffers | reported | 11,300 at the tree, 5,237 in the route repair | run 13 | 813f4c7+4 |
 | global route overflow | none before detailed route | 144 (M3 143, M6 1) | run 13 | 813f4c7+4 |
 | router violations | none | 1 (M2 spacing at B4's east edge) | run 13 | 813f4c7+4 |
 | DRC | no class beyond a stock block's | no class beyond a stock block's | run 13 | 813f4c7+4 |
-| LVS | clean | clean (7 of 8 items; the 8th is the stale pending row) | run 13 | 813f4c7+4 |
-| routing check | clean | not ended | run 13 | 813f4c7+4 |
-| static IR drop | at most 2% per rail | not ended (run 11: 1.45%, 1.31%) | run 13 | 813f4c7+4 |
-| power on the workload | reported | power check passed; figure not read | run 13 | 813f4c7+4 |
+| LVS | clean | clean (its one failed item was the stale pending row) | run 13 | 813f4c7+4 |
+| routing check | clean | 1 M2 spacing violation (B4's east edge) | run 13 | 813f4c7+4 |
+| static IR drop | at most 2% per rail | 1.83% VDD, 1.99% VSS | run 13 | 813f4c7+4 |
+| power on the workload | reported | 113.9 mW at TT | run 13 | 813f4c7+4 |
 | SLVT share | at most 35% | 9.0% | run 13, rule report | 813f4c7+4 |
 | utilization, final | reported | 52.1% | run 13, rule report | 813f4c7+4 |
 | clock trunk below M6 beyond pin access | none | 1,424 shapes on 4,071 trunk nets | run 13, rule report | 813f4c7+4 |
 | padding, reserved tracks | no violation | none, none | run 13, rule report | 813f4c7+4 |
 | scan shift, reset simulation | pass | pass, pass | run 13 | 813f4c7+4 |
-| sign-off verdict | SIGNOFF PASS | not reached in this session | run 13 | 813f4c7+4 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (rtl; open: slack, electrical, routing) | run 13 | 813f4c7+4 |
 
 ## Tools
 
