@@ -42,7 +42,7 @@ run_gui = cd $(ROOT) && QT_QPA_PLATFORM=offscreen timeout 7200 $(OPENROAD) -no_i
 # Stages
 # ======================================================================
 
-.PHONY: all synth scan floorplan pdn place cts route-global route-repair route eco finish gds views final \
+.PHONY: all synth scan floorplan pdn place cts route-global route-repair route eco eco-route finish gds views final \
         handoff abstract-cases grt image check floorplan-cases ci flow-ci floorplan-check clean
 
 all: final
@@ -57,6 +57,7 @@ route-global: $(BUILD)/5_2_grt.odb
 route-repair: $(BUILD)/5_3_route_repair.odb
 route:     $(BUILD)/5_3_route.odb
 eco:       $(BUILD)/5_4_eco.odb
+eco-route: $(BUILD)/5_5_eco_route.odb
 finish:    $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 final:     gds views
@@ -111,7 +112,13 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb $(FLOW)/scripts/eco.tcl $(FLOW)/scr
                      $(FLOW)/scripts/extract.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,eco,5_4_eco)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
+# Hold buffers and slew repair on the extracted routed design, routed
+# again (the router reruns its first pass over the whole die)
+$(BUILD)/5_5_eco_route.odb: $(BUILD)/5_4_eco.odb $(FLOW)/scripts/eco_route.tcl $(FLOW)/scripts/eco_round.tcl \
+                           $(FLOW)/scripts/extract.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
+	$(call run_openroad,eco_route,5_5_eco_route)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_5_eco_route.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,finish,6_final)
 
 # ======================================================================

@@ -222,6 +222,11 @@ set eco_setup_margin_ps      5
 set eco_hold_margin_ps       8
 set eco_slew_margin_percent  10
 set eco_cap_margin_percent   10
+# Hold buffers of the ECO route (eco_route.tcl) go in front of endpoints
+# under this margin on the extracted route, where the flow's hold equalled
+# sign-off's at FF in run 13 (-15.3 ps in both); the new buffers' wires only
+# add delay once routed.
+set eco_route_hold_margin_ps 2
 
 # ======================================================================
 # Routing and finishing

@@ -188,7 +188,9 @@ workload = "test=workload"
 # Verilator 5.046 evaluates as if the start were 0, so only word 0 of every
 # row reaches the automaton and the unmutated bench fails. Icarus gives the
 # right result for the same construct. tests/unit/run_detect_mutants.py
-# mutates the unit and its automaton instead.
+# mutates the unit and its automaton instead. Tried again without this keep
+# under signoff 1.6d: the unmutated workload run still fails on Yosys's
+# reading (FOUND 3, expected 18 in frame 0), on the same part-select.
 [[mutants.keep]]
 module = "pkf_detect_front"
 reason = "tool: Verilator misreads Yosys's part-select with a negative start in the row assembly, so the unmutated bench fails on the netlist though the RTL passes; the unit is mutated by tests/unit/run_detect_mutants.py"

@@ -7,9 +7,8 @@
 # threshold-voltage flavour of the same footprint. The kit's LVT and SLVT
 # cells differ only in their implant layers, so no cell moves and no wire
 # changes: the stage fails if any instance is added or moved, or if any
-# net's pins change. Repair that needs new cells or wires runs in the
-# route stage (detail_route.tcl), where the router routes only the
-# changed nets.
+# net's pins change. Hold buffers and slew repair, which need new cells
+# and wires, follow in the ECO route stage (eco_route.tcl).
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl

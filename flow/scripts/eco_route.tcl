@@ -1,13 +1,33 @@
 # ----------------------------------------------------------------------
-# eco_route.tcl: cell ECO on the routed final database
+# eco_route.tcl: hold and slew ECO on the routed database, routed again
 # ----------------------------------------------------------------------
+#
+# The last hold and slew misses show only on the extracted route: run 13
+# ended with hold at -15.3 ps at FF on 237 endpoints and 59 to 95 pins over
+# the slew limit, after the threshold-voltage swaps of the ECO stage. This
+# stage reads the swapped database (5_4_eco) with the parasitics that the
+# ECO stage extracted, and on an incremental global route
+#
+#   - puts a hold buffer in front of each endpoint that misses the hold
+#     margin at the fast or the slow corner, where the setup slack at the
+#     slow corner leaves room for it, in rounds until none is left,
+#   - splits each net that drives more loads than a group over the derated
+#     slew limit (rules.tcl, split_slow_nets), and gives a stronger master
+#     of the same function to the driver of each other such net,
+#
+# then legalizes the new and resized cells alone, removes the wires of the
+# changed nets, and routes again. The installed detailed router has no
+# incremental mode: it reruns pin access and a first pass over the whole
+# die (runs/r13_release.rst, section 4), about as long as the first route's
+# first pass. With nothing to change, the database is saved as it came.
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl
 source $flow_dir/scripts/eco_round.tcl
-set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_1_eco"}]
-set eco_route  [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_4_eco"}]
+set eco_spef   [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_3_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_5_eco_route"}]
+set eco_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : $route_threads}]
 
 # Elapsed time and peak memory of each step
 set step_start [clock milliseconds]
@@ -15,7 +35,7 @@ proc step_done {name} {
     global step_start
     set now [clock milliseconds]
     regexp -line {^VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status] -> peak_kb
-    puts [format "eco step %-28s %8.1f s  peak %6.2f GB" $name [expr {($now - $step_start) / 1000.0}] \
+    puts [format "eco route step %-26s %8.1f s  peak %6.2f GB" $name [expr {($now - $step_start) / 1000.0}] \
         [expr {$peak_kb / 1048576.0}]]
     set step_start $now
 }
@@ -24,16 +44,11 @@ open_stage $eco_input [list $slow_corner $fast_corner]
 set block [ord::get_db_block]
 open_clocked_session
 foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $build_dir/$eco_input.spef
+    read_spef -corner $corner $build_dir/$eco_spef.spef
 }
+write_timing_summary $report_dir/${eco_output}_before.txt [list $slow_corner $fast_corner]
+puts [exec cat $report_dir/${eco_output}_before.txt]
 step_done "read database and SPEF"
-
-remove_fillers
-step_done "remove fillers"
-
-# ======================================================================
-# Incremental global route
-# ======================================================================
 
 lassign $route_layers route_low route_high
 set_routing_layers -signal $route_low-$route_high -clock $route_low-$route_high
@@ -44,37 +59,128 @@ set snapshot [eco_snapshot]
 global_route -start_incremental
 step_done "global route start"
 
+set report [open $report_dir/${eco_output}_changes.txt w]
+
 # ======================================================================
-# Edits
+# Hold buffers at the endpoints
 # ======================================================================
 
-# Hold buffers on the worst failing endpoints at the fast corner
-set eco_hold_endpoints 20
-set eco_hold_buffer    BUFx2_ASAP7_75t_L
-set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count $eco_hold_endpoints \
-               -endpoint_path_count 1 -scenes $fast_corner]
-set index 0
-foreach path $paths {
-    set endpoint [get_property $path endpoint]
-    if {[get_property $endpoint direction] ne "input"} continue
-    incr index
-    puts [format "eco: hold buffer %2d on %s, slack %.1f ps" $index [get_full_name $endpoint] [get_property $path slack]]
-    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $endpoint \
-        -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
+# One buffer a round in front of each failing endpoint pin delays that
+# endpoint alone. An endpoint is left when its setup slack at the slow
+# corner is under the guard, which a buffer's delay there (about 25 ps
+# with its wire) must not use up.
+set eco_hold_cell        BUFx2_ASAP7_75t_L
+set eco_hold_rounds      8
+set eco_hold_setup_guard 60.0
+set hold_buffers 0
+set hold_left {}
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+    set endpoints [dict create]
+    foreach corner [list $fast_corner $slow_corner] {
+        foreach path [find_timing_paths -path_delay min -slack_max $eco_route_hold_margin_ps \
+                          -group_path_count 5000 -endpoint_path_count 1 -scenes $corner] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin direction] ne "input"} continue
+            set name [get_full_name $pin]
+            set slack [get_property $path slack]
+            if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+                dict set endpoints $name $slack
+            }
+        }
+    }
+    set added 0
+    set hold_left {}
+    dict for {name slack} $endpoints {
+        set pin [get_pins $name]
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack ne "" && $setup_slack < $eco_hold_setup_guard} {
+            lappend hold_left [format "%s hold %.1f ps, setup %.1f ps" $name $slack $setup_slack]
+            continue
+        }
+        incr hold_buffers
+        insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
+            -buffer_name eco_hold_$hold_buffers -net_name eco_hold_${hold_buffers}_net
+        incr added
+    }
+    puts $report [format "hold round %d: %d endpoints under %.1f ps, %d buffers added, %d left for setup" \
+                      $round [dict size $endpoints] $eco_route_hold_margin_ps $added [llength $hold_left]]
+    if {$added == 0} break
 }
-puts "eco: $index hold buffers inserted"
+foreach line $hold_left {
+    puts $report "hold left: $line"
+}
+set hold_open [llength [find_timing_paths -path_delay min -slack_max $eco_route_hold_margin_ps \
+                            -group_path_count 5000 -endpoint_path_count 1]]
+puts $report "hold buffers: $hold_buffers; endpoints still under the margin: $hold_open"
 
-# Slew on the record slots' enable net (0.445 ns at SS, run 11)
-set slew_net    net9015
-set slew_master BUFx16f_ASAP7_75t_L
-foreach iterm [[$block findNet $slew_net] getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-        puts "eco: $driver [[[$iterm getInst] getMaster] getName] to $slew_master"
-        replace_cell [get_cells $driver] [lindex [get_lib_cells */$slew_master] 0]
+step_done "hold buffers"
+
+# ======================================================================
+# Slew
+# ======================================================================
+
+# A stronger master of the same function and flavour: the next drive
+# strength up that the kit has, by the number after the x in its name
+proc stronger_master {master_name} {
+    if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master_name -> base drive suffix flavour]} {
+        return ""
+    }
+    set current [string map {p .} $drive]
+    set best ""
+    set best_drive 1e9
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp "^${base}x(\[0-9p\]+)f?_${flavour}\$" $name -> other]} continue
+            set value [string map {p .} $other]
+            if {$value > $current && $value < $best_drive} {
+                set best $name
+                set best_drive $value
+            }
+        }
+    }
+    return $best
+}
+
+set slew_limit [expr {$max_transition_ps * (1 - $eco_slew_margin_percent / 100.0)}]
+set split_nets [split_slow_nets $slew_limit $load_slew_group_size $load_slew_buffer \
+                    $report_dir/${eco_output}_load_slew.txt]
+puts $report "slew: $split_nets nets split into groups of $load_slew_group_size loads"
+set resized 0
+set slew_nets [dict create]
+foreach pin [load_slew_violators $slew_limit] {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $slew_nets [$net getName]]} continue
+    dict set slew_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set old [[$inst getMaster] getName]
+        set new [stronger_master $old]
+        if {$new eq ""} {
+            puts $report "slew left: $pin, driver [$inst getName] $old has no stronger master"
+            continue
+        }
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
+        incr resized
+        puts $report "slew: [$inst getName] $old to $new for $pin"
     }
 }
-step_done "edits"
+puts $report "slew: $resized drivers given a stronger master"
+step_done "slew"
+
+# ======================================================================
+# Legalize, route again
+# ======================================================================
+
+set changed_cells [eco_changed_instances $snapshot]
+if {[llength $changed_cells] == 0} {
+    puts $report "no cell changed: the database is saved as it came"
+    close $report
+    global_route -end_incremental
+    save_stage $eco_output
+    exit
+}
 
 eco_legalize $snapshot
 step_done "legalize changed cells"
@@ -89,56 +195,28 @@ foreach net $changed_nets {
         incr destroyed
     }
 }
-puts "eco: [llength [eco_changed_instances $snapshot]] cells new, resized or moved;\
-      [llength $changed_nets] nets changed, $destroyed wires removed"
+puts $report "cells new, resized or moved: [llength [eco_changed_instances $snapshot]]"
+puts $report "nets changed: [llength $changed_nets], wires removed: $destroyed"
+close $report
+puts [exec cat $report_dir/${eco_output}_changes.txt]
 step_done "remove changed wires"
 
-# Guides of the changed nets before and after the incremental route
-proc guide_key {net} {
-    lsort [lmap guide [$net getGuides] {
-        set box [$guide getBox]
-        list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]
-}
-set guides_before [dict create]
-foreach net $changed_nets {
-    dict set guides_before [$net getName] [guide_key $net]
-}
-
-global_route -end_incremental -verbose -congestion_report_file $report_dir/${eco_output}_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 step_done "global route end"
 
-set report [open $report_dir/${eco_output}_nets.txt w]
-puts $report [format "%-50s %5s %14s %14s" net pins "guides before" "guides after"]
-set rerouted 0
-foreach net $changed_nets {
-    set before [dict get $guides_before [$net getName]]
-    set after [guide_key $net]
-    puts $report [format "%-50s %5d %14d %14d%s" [$net getName] [llength [$net getITerms]] \
-        [llength $before] [llength $after] [expr {$before eq $after ? "  unchanged" : ""}]]
-    if {$before ne $after} { incr rerouted }
-}
-close $report
-puts "eco: $rerouted of [llength $changed_nets] changed nets have new guides"
-
-# ======================================================================
-# Detailed route and fill
-# ======================================================================
-
-# Only with ECO_ROUTE=1: the detailed route of this design peaked at
-# 47 GB (run 11), and a second call in run 08 ran pin access and track
-# assignment on every net.
-if {!$eco_route} {
-    puts "eco: ECO_ROUTE is not 1, so the detailed route and fill are left out and nothing is saved"
-    exit
-}
-
-set_thread_count $route_threads
+set_thread_count $eco_threads
 detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter $route_end_iteration \
     -save_guide_updates -verbose 1
 step_done "detailed route"
-
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
 save_stage $eco_output
+
+# Timing of the routed result, extracted in a session of its own
+eco_extract $eco_output [list $slow_corner $fast_corner]
+write_timing_summary $report_dir/${eco_output}_after.txt [list $slow_corner $fast_corner]
+puts [exec cat $report_dir/${eco_output}_after.txt]
+sta::redirect_file_begin $report_dir/${eco_output}_timing.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+step_done "extract and report"

@@ -10,8 +10,9 @@
 # runs before the route instead, in a stage of its own on the guides of
 # 5_2_grt, whose clock trunks stand on their final layers (in the
 # global-route session the router holds only the trunk nets by then, and
-# repair crashed, run 05). The ECO stage after the route changes masters
-# only (eco.tcl).
+# repair crashed, run 05). After the route, the ECO stage swaps masters
+# (eco.tcl) and the ECO route stage adds the last hold buffers and slew
+# repairs and routes again (eco_route.tcl).
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $flow_dir/scripts/rules.tcl

@@ -123,6 +123,7 @@ timing-driven passes, so its timing is not the flow's.
 | `make route-repair` | slew, capacitance and hold repair on the global-route parasitics |
 | `make route` | detailed route of the repaired design |
 | `make eco` | setup repair on the extracted routed database by threshold-voltage swaps |
+| `make eco-route` | hold buffers and slew repair on the extracted routed database, routed again |
 | `make final` | fill, final netlist, SPEF, SDC, GDS and the database's views |
 | `make handoff` | the hand-off to die integration in build/flow/handoff (doc/integration.rst) |
 | `make region-image` | pictures of the units, supply straps and clock trunk of the final database |
