@@ -14,6 +14,7 @@
 #   - splits each net that drives more loads than a group over the derated
 #     slew limit (rules.tcl, split_slow_nets), and gives a stronger master
 #     of the same function to the driver of each other such net,
+#   - takes again each net that the first route left with a violation,
 #
 # then legalizes the new and resized cells alone, removes the wires of the
 # changed nets, and routes again. The installed detailed router has no
@@ -173,8 +174,38 @@ step_done "slew"
 # Legalize, route again
 # ======================================================================
 
+# ======================================================================
+# Nets that the first route left with violations
+# ======================================================================
+
+# Run 14's route ended with one short of an M3 wire against the via
+# keep-out's obstructions. Such nets lose their wires and are reconnected
+# at one pin, which marks them for the incremental global route, so both
+# routers take them again.
+set violation_nets [dict create]
+set drc_report $report_dir/5_3_route_drc.rpt
+if {![file exists $drc_report]} { error "eco route: no router report $drc_report" }
+set channel [open $drc_report]
+foreach line [split [read $channel] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set violation_nets $name 1
+    }
+}
+close $channel
+set rerouted_nets {}
+foreach name [dict keys $violation_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco route: net $name of the router report is not in the database" }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+    lappend rerouted_nets $net
+}
+puts $report "nets with router violations taken again: [llength $rerouted_nets] ([join [dict keys $violation_nets] {, }])"
+
 set changed_cells [eco_changed_instances $snapshot]
-if {[llength $changed_cells] == 0} {
+if {[llength $changed_cells] == 0 && [llength $rerouted_nets] == 0} {
     puts $report "no cell changed: the database is saved as it came"
     close $report
     global_route -end_incremental
@@ -186,7 +217,7 @@ eco_legalize $snapshot
 step_done "legalize changed cells"
 
 # The detailed router keeps a net's old wire unless it is removed.
-set changed_nets [eco_changed_nets $snapshot]
+set changed_nets [lsort -unique [concat [eco_changed_nets $snapshot] $rerouted_nets]]
 set destroyed 0
 foreach net $changed_nets {
     set wire [$net getWire]
@@ -204,6 +235,11 @@ step_done "remove changed wires"
 global_route -end_incremental -congestion_report_file $report_dir/${eco_output}_congestion.rpt
 step_done "global route end"
 
+# ECO_ROUTE_DRY=1 stops here, for a look at the edits without the route
+if {[info exists ::env(ECO_ROUTE_DRY)] && $::env(ECO_ROUTE_DRY) eq "1"} {
+    puts "eco route: ECO_ROUTE_DRY is 1, so nothing is routed or saved"
+    exit
+}
 set_thread_count $eco_threads
 detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter $route_end_iteration \
     -save_guide_updates -verbose 1
