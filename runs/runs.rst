@@ -60,6 +60,9 @@ Records:
   closure fixes: scan chains by clock-gate branch, the load-slew split, the
   reset ports' hold in shift mode, the DEF rewrite before streaming; the
   register-stage probe on the frame buffers.
+* r14_release.rst: the whole make signoff with run 13's fixes (the queue
+  entry's tied bit, clock gates beside their SRAMs, the second hold round,
+  the wider load-slew split) and the new ECO route stage.
 
 RTL changes after the freeze
 ============================

@@ -25,7 +25,7 @@ The block is not signed off. Run 13 is the latest whole `make signoff`, from a c
 813f4c7 with the flow fixes of commits d45f520, 9b18f14, befe0b7 and 631b43d cherry-picked into the clone (its head, dc40021, is not on main)
 (runs/r13_release.rst). It took the design at the fixed outline through synthesis, scan, placement,
 the tree, global route, route repair, detailed route, the ECO swaps and the final database and GDS.
-Its sign-off verdict is SIGNOFF FAIL: rtl fails on one random-run difference (m_axis_tdata[41] in cycle 0); slack, electrical and routing stay open; DRC, LVS, clocks and sdc failed only on pending rows that run 11 had called for and run 13 no longer needed, now removed. The other 20 checks pass. Setup is -2.0 ps at SS on one endpoint (ring decoder) and met at TT; hold misses by -15.3 ps at FF (237 endpoints), -11.0 ps at TT and -14.2 ps at SS, and the shift-mode reset hold is met. The causes and the fixes of commit dfe7a35 are in the record's section 6. Run 14, a whole `make signoff` from a clean clone of dfe7a35, had not ended at this commit.
+Its sign-off verdict is SIGNOFF FAIL: rtl fails on one random-run difference (m_axis_tdata[41] in cycle 0); slack, electrical and routing stay open; DRC, LVS, clocks and sdc failed only on pending rows that run 11 had called for and run 13 no longer needed, now removed. The other 20 checks pass. Setup is -2.0 ps at SS on one endpoint (ring decoder) and met at TT; hold misses by -15.3 ps at FF (237 endpoints), -11.0 ps at TT and -14.2 ps at SS, and the shift-mode reset hold is met. The causes and the fixes of commit dfe7a35 are in the record's section 6. Run 14, a whole `make signoff` from a clean clone of dfe7a35 brought to 63850fb for the ECO route stage (runs/r14_release.rst), had not ended at this commit: after the ECO swaps it stood at setup +5.4 ps at SS and hold -5.9 ps at SS and -2.8 ps at FF on the flow's extracted timing, with one router short, before the ECO route.
 
 Closed:
 - Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5.
