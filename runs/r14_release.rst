@@ -108,3 +108,26 @@ nets with router violations taken again        1 (``_127732_``)
 cells new, resized or moved                    80
 nets changed, wires removed                    153, 101
 =============================================  ==============================
+
+The detailed route of the ECO route stage took 51.6 minutes at 14 threads
+and peaked at 46.7 GB: it ran pin access and its first pass over the whole
+die again (57 violations after the first pass, one after the second). The
+short of ``_127732_`` came back at x = 5.868 um, again along the keep-out
+from y = 94.770 to 176.310 um. ``_127732_`` is the output of the pixel
+input register ``u_pixel_in.pin_data[127]``, the last pixel bit whose pin
+lies south of the keep-out; which of its loads north of the keep-out pulls
+the wire along it was not found in this run.
+
+The flow's timing of the ECO-routed database, extracted in a session of its
+own:
+
+==============================  ===================  ==================
+figure (flow's STA, extracted)  after the ECO swaps  after the ECO route
+==============================  ===================  ==================
+setup WNS at SS                 +5.4 ps              +5.4 ps
+hold WNS at SS                  -5.9 ps              +3.3 ps
+hold WNS at FF                  -2.8 ps              +2.1 ps
+hold TNS                        -10.5 ps             0.0 ps
+slew and capacitance violators  not reported         none
+instances                       185,500              185,552
+==============================  ===================  ==================

@@ -101,6 +101,56 @@ proc first_sync_stage {inst} {
     string match *capture_reg [$inst getName]
 }
 
+# The via keep-out: the largest obstruction of the block on M2, in DBU
+proc keepout_box {} {
+    set best {}
+    set best_area 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne "M2"} continue
+        set area [expr {double([$box getDX]) * [$box getDY]}]
+        if {$area > $best_area} {
+            set best [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set best_area $area
+        }
+    }
+    if {$best eq ""} { error "scan chains: no keep-out obstruction on M2" }
+    return $best
+}
+
+# A shift link from one flop to the next that spans the keep-out from
+# south to north or back, within its x range. Run 14's link from
+# u_pixel_in.pin_data[127] to pin_data[129] was routed straight through
+# the keep-out: the global route's 143 overflows on M3 and the one short
+# that two detailed routes left.
+proc crosses_keepout {box ax ay bx by} {
+    lassign $box x0 y0 x1 y1
+    expr {min($ay, $by) < $y0 && max($ay, $by) > $y1 && min($ax, $bx) < $x1}
+}
+
+# Two buffers beside the keep-out's east corners, in the link's direction,
+# so that each of the three nets stays clear of it. Returns the last net.
+proc detour_keepout {box previous from_y to_y buffer_cell} {
+    lassign $box x0 y0 x1 y1
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} { error "scan chains: no master $buffer_cell" }
+    set margin [ord::microns_to_dbu 2.0]
+    set corners [list [list [expr {$x1 + $margin}] [expr {$y0 - $margin}]] \
+                      [list [expr {$x1 + $margin}] [expr {$y1 + $margin}]]]
+    if {$from_y > $to_y} { set corners [lreverse $corners] }
+    foreach corner $corners {
+        set buffer [odb::dbInst_create $block $master [unique_name scan_detour]]
+        set net [odb::dbNet_create $block [unique_name scan_detour_net]]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}$corner
+        $buffer setPlacementStatus PLACED
+        set previous $net
+    }
+    return $previous
+}
+
 proc stitch_scan_chains {core_chains report_file} {
     set block [ord::get_db_block]
     set band_height [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -128,6 +178,8 @@ proc stitch_scan_chains {core_chains report_file} {
     }
     lappend chains [chain_order [dict get $domain_flops pclk] $band_height]
 
+    set keepout [keepout_box]
+    set detours 0
     set report [open $report_file w]
     puts $report [format "%-8s %-6s %8s %12s %14s %14s" chain clock flops "leaf changes" "length (um)" "branch changes"]
     set chain 0
@@ -152,6 +204,10 @@ proc stitch_scan_chains {core_chains report_file} {
         lassign [lindex $order 0] last_x last_y last_inst last_leaf last_branch
         foreach flop $order {
             lassign $flop x y inst leaf branch
+            if {$inst ne $last_inst && [crosses_keepout $keepout $last_x $last_y $x $y]} {
+                set previous [detour_keepout $keepout $previous $last_y $y $::port_buffer]
+                incr detours
+            }
             set si [$inst findITerm SI]
             $si disconnect
             $si connect $previous
@@ -193,6 +249,7 @@ proc stitch_scan_chains {core_chains report_file} {
             [ord::dbu_to_microns $length] $branch_changes]
         incr chain
     }
+    puts $report "links around the keep-out: $detours"
     close $report
 
     # Every scan flop is on a chain, and none still feeds itself.
