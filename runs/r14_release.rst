@@ -131,3 +131,74 @@ hold TNS                        -10.5 ps             0.0 ps
 slew and capacitance violators  not reported         none
 instances                       185,500              185,552
 ==============================  ===================  ==================
+
+5. The short's cause, and the probe to global route
+===================================================
+
+The net ``_127732_`` on the ECO-routed database joins three pins: the QN of
+``u_pixel_in.pin_data[127]_reg`` at (16.632, 91.800) um, south of the
+keep-out, the inverter ``u_pixel_in._386_`` beside it, and the SI of
+``u_pixel_in.pin_data[129]_reg`` at (4.266, 178.470) um, north of it. It is
+a scan link: chain 0 takes the west strip of flops, and its order steps
+from one side of the keep-out to the other. The global route gave the link
+a guide on M3 from (5.70, 94.05) to (6.27, 177.84) um, through the
+keep-out's obstruction on every layer from (0, 94.77) to (65.016, 176.31)
+um, about 146 gcells of 0.57 um: these are the 143 M3 overflows of runs 13
+and 14, which run 12, with the chains ordered by leaf, did not have. The
+detailed router followed the guide twice.
+
+Commit beb4652 gives every scan link that spans the keep-out from south
+to north, or back, within its x range two buffers beside the keep-out's
+east corners, 2 um outside it, so that each of the three nets stays clear
+of it (flow/scripts/scan_chains.tcl). On run 14's placement the tree stage
+and the global route were run again with it (probe in its own clone, 8
+threads):
+
+=====================================  ==================  ==================
+figure (global route)                  run 14              probe, beb4652
+=====================================  ==================  ==================
+scan links around the keep-out         0                   4 (all in chain 0)
+overflow on M3                         143                 0
+total overflow                         143                 0
+setup WNS at SS (estimate)             -47.3 ps            -82.7 ps
+hold WNS at FF before the repair       -31.9 ps            -29.3 ps
+=====================================  ==================  ==================
+
+The setup figure moved to another path: the probe's worst is the frame
+buffers' write data into B4 (``u_frame_store.macro_wdata[208]_reg``), the
+plan's named risk, where run 14's was in the integrator. Run 14's route
+repair, route and ECO swaps took -47.3 ps at global route to +5.4 ps; the
+probe was not taken further in this run.
+
+6. Sign-off
+===========
+
+The sign-off command started on the final database at about 16:22. The
+checks that had ended by this record's commit (the tool's lines)::
+
+   PASS  rtl          7 of 7 items passed, 1122 s
+   PASS  gatesim      24 of 24 items passed, 1297 s
+   PASS  drc          3 of 3 items passed, 1514 s
+   PASS  lvs          7 of 7 items passed, 2080 s
+   PASS  electrical   13 of 13 items passed, 3170 s
+   FAIL  slack        34 of 36 items passed, 3179 s
+           fail hold/func/SS: -0.00219 ns (at least 0), scan_in[3] to u_detect_front.u_array.out_iteration[117]_reg/SI; 1 of 70953 endpoints miss, by 0.00219 ns in all
+           fail hold/shift/SS: -0.00219 ns (at least 0), scan_in[3] to u_detect_front.u_array.out_iteration[117]_reg/SI; 1 of 70955 endpoints miss, by 0.00219 ns in all
+
+Lock, size, design, structure, bench, coverage, equivalence, mutants, grid,
+placement, macros, crossings, parasitics, corners and power passed as well.
+Sign-off's worst slacks by corner, from its timing tables:
+
+======  ===================  ==========================================
+corner  setup WNS            hold WNS
+======  ===================  ==========================================
+SS      +5.4 ps              -2.2 ps (scan_in[3] into a scan input)
+TT      +163.3 ps            +1.4 ps (the same endpoint)
+FF      +223.1 ps            +2.1 ps
+======  ===================  ==========================================
+
+The one hold miss is a port path that the flow's timing of the same
+database gave +3.3 ps at SS, so the ECO route's 2 ps margin was too small
+for port paths by about 5.5 ps. The worst slew is 0.312 ns at SS on the
+output of the fifth frame-buffer clock gate, the one already within 5 um
+of its SRAM and not moved.

@@ -6,7 +6,9 @@ Every run that decided something is listed in the following table. Figures
 are at SS 0.63 V 100 C with the functional constraints, 5% derates and 27 ps
 of setup uncertainty, with ideal clocks before the clock tree. Hold is at FF. A dash marks a
 figure that the stage does not give. The DRC column counts the markers that sign-off judges;
-run 13's commit is 813f4c7 with four later flow commits applied in its clone.
+run 13's commit is 813f4c7 with four later flow commits applied in its clone, and run 14's is
+dfe7a35 to the ECO swaps with the ECO route and final stages of 63850fb. Run 14's hold column is
+at FF; at SS it missed by 2.2 ps on one endpoint.
 
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overflow  DRC      cells, area               hold buffers
@@ -24,6 +26,7 @@ run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overfl
 11   f609b70        5          sign-off run   -68.0     -123.7    -28.5   177       61022    155,041 placed            13,057 tree, 5,893 route
 12   98faa65        5          route repair   -72.4     -2,160.3  +9.3    1         \-       190,463 instances         16,993 tree, 5,635 route
 13   813f4c7+4      5          sign-off run   -2.0      -2.0      -15.3   144       0        156,241 placed            11,300 tree, 5,237 route
+14   dfe7a35+3      5          sign-off run   +5.4      0.0       +2.1    143       0        156,483 placed            7,746 tree, 5,591 route, 24 ECO
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:

@@ -21,46 +21,49 @@ listed in runs/runs.rst, with a record for each.
 
 ## Status
 
-The block is not signed off. Run 13 is the latest whole `make signoff`, from a clean clone of commit
-813f4c7 with the flow fixes of commits d45f520, 9b18f14, befe0b7 and 631b43d cherry-picked into the clone (its head, dc40021, is not on main)
-(runs/r13_release.rst). It took the design at the fixed outline through synthesis, scan, placement,
-the tree, global route, route repair, detailed route, the ECO swaps and the final database and GDS.
-Its sign-off verdict is SIGNOFF FAIL: rtl fails on one random-run difference (m_axis_tdata[41] in cycle 0); slack, electrical and routing stay open; DRC, LVS, clocks and sdc failed only on pending rows that run 11 had called for and run 13 no longer needed, now removed. The other 20 checks pass. Setup is -2.0 ps at SS on one endpoint (ring decoder) and met at TT; hold misses by -15.3 ps at FF (237 endpoints), -11.0 ps at TT and -14.2 ps at SS, and the shift-mode reset hold is met. The causes and the fixes of commit dfe7a35 are in the record's section 6. Run 14, a whole `make signoff` from a clean clone of dfe7a35 brought to 63850fb for the ECO route stage (runs/r14_release.rst), had not ended at this commit: after the ECO swaps it stood at setup +5.4 ps at SS and hold -5.9 ps at SS and -2.8 ps at FF on the flow's extracted timing, with one router short, before the ECO route.
+The block is not signed off. Run 14 is the latest whole `make signoff`, from a clean clone of
+commit dfe7a35, brought to 63850fb after its first ECO stage for the new ECO route stage
+(runs/r14_release.rst, which also says why the earlier stages' databases stand for 63850fb). At this
+commit its sign-off had not ended; these checks had: lock, size, design, structure, bench,
+coverage, equivalence, mutants, grid, rtl, gate simulation, DRC, LVS, placement, macros,
+crossings, electrical, parasitics, corners and power pass. Slack fails on one endpoint: hold at SS
+is -2.2 ps from the port scan_in[3] into a scan input, while setup is met at every corner (+5.4 ps
+at SS) and hold at TT and FF (+1.4 and +2.1 ps). The router left one short: a scan link routed
+through the via keep-out, found and fixed in the scan stitching at beb4652, which takes the
+global-route overflow to zero on run 14's placement (probe) but has not been routed yet.
 
 Closed:
-- Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5.
+- Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5 (run 13).
 - Specification, interface description and review table with the plan review (R1 to R9) and the
   second review (C1 to C6); the plan brought to the fixed outline, with the placed size by unit and
   the clock tree budget (doc/plan.rst, sections 1.1, 9.5 and 10).
 - Bit-exact Python model with its own tests, and eleven generated cases in tests/cases.
 - RTL of every unit, and the self-checking testbench with twelve runs. Sign-off's lock, design,
-  bench, coverage (100% of lines, 99.2% of branches) and mutant checks pass. The detect front, which
-  sign-off's mutant draw leaves out because of a tool fault (below), is mutated by the project's own
-  check: 29 of 30 caught.
+  bench, coverage and mutant checks pass. The detect front, which sign-off's mutant draw leaves out
+  because of a tool fault (tried again under signoff 1.6d, same fault), is mutated by the project's
+  own check: 29 of 30 caught.
+- The rtl check, which run 13 failed on the queue entry's constant iteration bit, passes in run 14.
+- Slew and capacitance (electrical), DRC and LVS pass in run 14.
 - The outline fixed at RTL freeze at 325.134 x 271.080 um (88,137 um2), held by the floorplan check.
 - Full scan with 16 chains, ordered by clock-gate branch and leaf; the clock tree balanced by branch
   and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6 and M7.
-- The hand-off to die integration built by `make handoff`: GDS, LEF abstract, Liberty at SS, TT and
-  FF, netlist, SPEF per corner, SDC per mode, pin order, rule report, abstract check and manifest
-  (doc/integration.rst).
+- The hand-off to die integration built by `make handoff` (run 13's database; doc/integration.rst).
 
 Open (signoff/pending holds each with its figure):
-- Hold at FF, TT and SS (-15.3, -11.0, -14.2 ps), at SRAM inputs, pixel and scan ports and register-to-register paths.
-- Setup -2.0 ps at SS on one ring-decoder endpoint.
-- Slew: 59 to 95 pins over 0.32 ns (frame-store clock gate outputs 0.489 ns at SS, peak-queue entry bit 59 at 0.364 ns at FF).
-- rtl check: one random-run difference on m_axis_tdata[41] in cycle 0, from the queue entry's
-  iteration bit 3, a register in the RTL and a tie in the netlist; fixed in the RTL at dfe7a35, not
-  yet judged on a whole run.
-- Routing: one M2 spacing violation at B4's east edge, left by the detailed route.
-- Rule report: 1,424 clock-trunk shapes below M6 beyond pin access (5,499 in run 11); its low-trunk-wire bad-input case cannot show a failure while the item fails.
-- Clock insertion 677.5 ps mean at SS, over the plan's 600 ps budget.
+- Hold at SS: -2.2 ps on one scan-input endpoint from scan_in[3] (run 14).
+- Routing: one M3 short of a scan link through the via keep-out (run 14); fixed at beb4652, not
+  yet routed.
+- Rule report: clock-trunk shapes below M6 beyond pin access (1,424 in run 13); its
+  low-trunk-wire bad-input case cannot show a failure while the item fails.
+- Clock insertion over the plan's 600 ps budget at SS (677.5 ps mean in run 13).
 - Release 1.0 waits for the sign-off.
 
 ## Targets and results
 
 Each row gives the latest measured result of a target, with the run and commit that made it.
-Timing, slew and clock figures are sign-off's on run 13's extracted final database unless the row
-says otherwise; runs/runs.rst lists every run.
+Timing and slew figures are sign-off's on run 14's extracted final database, the others sign-off's or the rule report's on run 13's, unless the row
+says otherwise; runs/runs.rst lists every run. Commit dfe7a35+3 stands for run 14's stages to the ECO
+swaps from dfe7a35 and its ECO route and final stages from 63850fb.
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
@@ -69,21 +72,21 @@ says otherwise; runs/runs.rst lists every run.
 | automaton depth | 5 to 9, nearest 50,000 cells | 5 | run 01 | 1538866 |
 | synthesized logic cells | at most 150,000 | 146,046 (size check) | run 13 | 813f4c7 |
 | outline | die area at most 88,200 um2 | 325.134 x 271.080 um, 88,137 um2 | run 13 | 813f4c7 |
-| placed cells | about 50,000 planned | 156,241 (doc/plan.rst, section 1.1) | run 13 | 813f4c7 |
-| setup WNS at SS 0.63 V 100 C, func | slack at least 0 | -2.0 ps (1 endpoint) | run 13 | 813f4c7+4 |
-| setup WNS at TT, func | slack at least 0 | met | run 13 | 813f4c7+4 |
-| hold WNS at FF, TT, SS, func | slack at least 0 | -15.3, -11.0, -14.2 ps | run 13 | 813f4c7+4 |
-| hold WNS in shift | slack at least 0 | -15.3 ps at FF (functional paths); reset inputs met | run 13 | 813f4c7+4 |
-| slew, capacitance | 0.32 ns, Liberty limits | 59 pins over at SS, 95 at FF (worst 0.489 ns) | run 13 | 813f4c7+4 |
+| placed cells | about 50,000 planned | 156,483 (doc/plan.rst, section 1.1: 156,241 in run 13) | run 14 | dfe7a35 |
+| setup WNS at SS 0.63 V 100 C, func | slack at least 0 | +5.4 ps | run 14 | dfe7a35+3 |
+| setup WNS at TT, FF, func | slack at least 0 | +163.3, +223.1 ps | run 14 | dfe7a35+3 |
+| hold WNS at FF, TT, SS, func | slack at least 0 | +2.1, +1.4, -2.2 ps (SS: 1 endpoint, from scan_in[3]) | run 14 | dfe7a35+3 |
+| hold WNS in shift | slack at least 0 | -2.2 ps at SS (the same endpoint); reset inputs met | run 14 | dfe7a35+3 |
+| slew, capacitance | 0.32 ns, Liberty limits | none over (worst 0.312 ns at SS) | run 14 | dfe7a35+3 |
 | port skew from the mean arrival | at most 45.45 ps | 24.3 ps at SS | run 13 | 813f4c7+4 |
 | clock pin transition | at most 60 ps | 53.4 ps at TT | run 13 | 813f4c7+4 |
 | clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 632.3, 677.5, 752.6 ps; spread 120.3 ps | run 13, rule report | 813f4c7+4 |
-| hold buffers | reported | 11,300 at the tree, 5,237 in the route repair | run 13 | 813f4c7+4 |
-| global route overflow | none before detailed route | 144 (M3 143, M6 1) | run 13 | 813f4c7+4 |
-| router violations | none | 1 (M2 spacing at B4's east edge) | run 13 | 813f4c7+4 |
-| DRC | no class beyond a stock block's | no class beyond a stock block's | run 13 | 813f4c7+4 |
-| LVS | clean | clean (its one failed item was the stale pending row) | run 13 | 813f4c7+4 |
-| routing check | clean | 1 M2 spacing violation (B4's east edge) | run 13 | 813f4c7+4 |
+| hold buffers | reported | 7,746 at the tree (repair's message), 5,591 in the route repair, 24 in the ECO route | run 14 | dfe7a35+3 |
+| global route overflow | none before detailed route | 143 (M3, one scan link through the keep-out); 0 with beb4652 (probe to global route) | run 14 | dfe7a35, beb4652 |
+| router violations | none | 1 (M3 short in the keep-out) | run 14 | dfe7a35+3 |
+| DRC | no class beyond a stock block's | pass | run 14 | dfe7a35+3 |
+| LVS | clean | pass | run 14 | dfe7a35+3 |
+| routing check | clean | not ended at this commit (run 13: 1 M2 spacing violation) | run 14 | dfe7a35+3 |
 | static IR drop | at most 2% per rail | 1.83% VDD, 1.99% VSS | run 13 | 813f4c7+4 |
 | power on the workload | reported | 113.9 mW at TT | run 13 | 813f4c7+4 |
 | SLVT share | at most 35% | 9.0% | run 13, rule report | 813f4c7+4 |
@@ -91,7 +94,7 @@ says otherwise; runs/runs.rst lists every run.
 | clock trunk below M6 beyond pin access | none | 1,424 shapes on 4,071 trunk nets | run 13, rule report | 813f4c7+4 |
 | padding, reserved tracks | no violation | none, none | run 13, rule report | 813f4c7+4 |
 | scan shift, reset simulation | pass | pass, pass | run 13 | 813f4c7+4 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (rtl; open: slack, electrical, routing) | run 13 | 813f4c7+4 |
+| sign-off verdict | SIGNOFF PASS | not ended at this commit; slack fails on one hold endpoint (run 13: SIGNOFF FAIL) | run 14 | dfe7a35+3 |
 
 ## Tools
 
