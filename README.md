@@ -26,7 +26,8 @@ commit dfe7a35, brought to 63850fb after its first ECO stage for the new ECO rou
 (runs/r14_release.rst, which also says why the earlier stages' databases stand for 63850fb). At this
 commit its sign-off had not ended; these checks had: lock, size, design, structure, bench,
 coverage, equivalence, mutants, grid, rtl, gate simulation, DRC, LVS, placement, macros,
-crossings, electrical, parasitics, corners and power pass. Slack fails on one endpoint: hold at SS
+crossings, electrical, parasitics, corners and power pass. IR fails: 2.34% static drop on VDD
+against 2% (run 13: 1.83%), beside B4, cause not yet found. Slack fails on one endpoint: hold at SS
 is -2.2 ps from the port scan_in[3] into a scan input, while setup is met at every corner (+5.4 ps
 at SS) and hold at TT and FF (+1.4 and +2.1 ps). The router left one short: a scan link routed
 through the via keep-out, found and fixed in the scan stitching at beb4652, which takes the
@@ -53,9 +54,9 @@ Open (signoff/pending holds each with its figure):
 - Hold at SS: -2.2 ps on one scan-input endpoint from scan_in[3] (run 14).
 - Routing: one M3 short of a scan link through the via keep-out (run 14); fixed at beb4652, not
   yet routed.
-- Rule report: clock-trunk shapes below M6 beyond pin access (1,424 in run 13); its
+- Static IR drop on VDD: 2.34% against 2% (run 14), beside B4.
+- Rule report: 155 clock-trunk shapes below M6 beyond pin access (run 14; 1,424 in run 13); its
   low-trunk-wire bad-input case cannot show a failure while the item fails.
-- Clock insertion over the plan's 600 ps budget at SS (677.5 ps mean in run 13).
 - Release 1.0 waits for the sign-off.
 
 ## Targets and results
@@ -80,18 +81,18 @@ swaps from dfe7a35 and its ECO route and final stages from 63850fb.
 | slew, capacitance | 0.32 ns, Liberty limits | none over (worst 0.312 ns at SS) | run 14 | dfe7a35+3 |
 | port skew from the mean arrival | at most 45.45 ps | 24.3 ps at SS | run 13 | 813f4c7+4 |
 | clock pin transition | at most 60 ps | 53.4 ps at TT | run 13 | 813f4c7+4 |
-| clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 632.3, 677.5, 752.6 ps; spread 120.3 ps | run 13, rule report | 813f4c7+4 |
+| clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 459.3, 519.0, 605.7 ps; spread 146.4 ps | run 14, rule report | dfe7a35+3 |
 | hold buffers | reported | 7,746 at the tree (repair's message), 5,591 in the route repair, 24 in the ECO route | run 14 | dfe7a35+3 |
 | global route overflow | none before detailed route | 143 (M3, one scan link through the keep-out); 0 with beb4652 (probe to global route) | run 14 | dfe7a35, beb4652 |
 | router violations | none | 1 (M3 short in the keep-out) | run 14 | dfe7a35+3 |
 | DRC | no class beyond a stock block's | pass | run 14 | dfe7a35+3 |
 | LVS | clean | pass | run 14 | dfe7a35+3 |
 | routing check | clean | not ended at this commit (run 13: 1 M2 spacing violation) | run 14 | dfe7a35+3 |
-| static IR drop | at most 2% per rail | 1.83% VDD, 1.99% VSS | run 13 | 813f4c7+4 |
+| static IR drop | at most 2% per rail | 2.34% VDD (over), VSS passed | run 14 | dfe7a35+3 |
 | power on the workload | reported | 113.9 mW at TT | run 13 | 813f4c7+4 |
-| SLVT share | at most 35% | 9.0% | run 13, rule report | 813f4c7+4 |
-| utilization, final | reported | 52.1% | run 13, rule report | 813f4c7+4 |
-| clock trunk below M6 beyond pin access | none | 1,424 shapes on 4,071 trunk nets | run 13, rule report | 813f4c7+4 |
+| SLVT share | at most 35% | 9.2% | run 14, rule report | dfe7a35+3 |
+| utilization, final | reported | 51.6% | run 14, rule report | dfe7a35+3 |
+| clock trunk below M6 beyond pin access | none | 155 shapes on 2,278 trunk nets | run 14, rule report | dfe7a35+3 |
 | padding, reserved tracks | no violation | none, none | run 13, rule report | 813f4c7+4 |
 | scan shift, reset simulation | pass | pass, pass | run 13 | 813f4c7+4 |
 | sign-off verdict | SIGNOFF PASS | not ended at this commit; slack fails on one hold endpoint (run 13: SIGNOFF FAIL) | run 14 | dfe7a35+3 |
