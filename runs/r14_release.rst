@@ -202,3 +202,16 @@ database gave +3.3 ps at SS, so the ECO route's 2 ps margin was too small
 for port paths by about 5.5 ps. The worst slew is 0.312 ns at SS on the
 output of the fifth frame-buffer clock gate, the one already within 5 um
 of its SRAM and not moved.
+
+Later the IR check failed (its own lines)::
+
+   FAIL  ir           1 of 2 items passed, 5227 s
+           fail drop/VDD: 2.3434 % (at most 2), 16.4 mV at u_sequencer.g_frame[3].u_detect_gate.u_cell (257.472, 85.05)
+
+Run 13 had 1.83% on VDD and 1.99% on VSS on the same grid; the cause of
+the rise was not looked into in this run. The project's rule report
+(scripts/final_rules.sh) on the final database gives 155 clock-trunk shapes
+below M6 beyond pin access (run 13: 1,424), the first on
+``clknet_leaf_29_clk``, and clock insertion at SS of 459.3, 519.0 and 605.7
+ps (minimum, mean, maximum) with a spread of 146.4 ps, within the plan's
+budget of a 600 ps mean and a 170 ps spread (run 13: 677.5 ps mean).
