@@ -215,3 +215,16 @@ below M6 beyond pin access (run 13: 1,424), the first on
 ``clknet_leaf_29_clk``, and clock insertion at SS of 459.3, 519.0 and 605.7
 ps (minimum, mean, maximum) with a spread of 146.4 ps, within the plan's
 budget of a 600 ps mean and a 170 ps spread (run 13: 677.5 ps mean).
+
+The verdict came after 7,877 s::
+
+   OPEN  routing      5 of 6 items passed, 7853 s
+           fail rules/Short/M3: 1 in build/signoff/brisk_pkf/routing/violations.txt: _127732_ and obstruction: ...
+   SIGNOFF FAIL brisk_pkf (not signed off): 25 passed; failed: ir, slack; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Clocks, sdc, exceptions, constrained and goals passed. The project's own
+scripts: scan shift, reset simulation and the gate-level bad inputs pass;
+the rule report fails on the 155 trunk shapes, and its bad-input run on
+the low-trunk-wire case that cannot show while that item fails. The power
+check gave 108.5 mW on the workload at TT (run 13: 113.9 mW), and
+runs/signoff.csv holds the run's figures (written by signoff --record).

@@ -23,10 +23,11 @@ listed in runs/runs.rst, with a record for each.
 
 The block is not signed off. Run 14 is the latest whole `make signoff`, from a clean clone of
 commit dfe7a35, brought to 63850fb after its first ECO stage for the new ECO route stage
-(runs/r14_release.rst, which also says why the earlier stages' databases stand for 63850fb). At this
-commit its sign-off had not ended; these checks had: lock, size, design, structure, bench,
+(runs/r14_release.rst, which also says why the earlier stages' databases stand for 63850fb). Its
+verdict is SIGNOFF FAIL: 25 checks pass, ir and slack fail and routing stays open. Lock, size, design, structure, bench,
 coverage, equivalence, mutants, grid, rtl, gate simulation, DRC, LVS, placement, macros,
-crossings, electrical, parasitics, corners and power pass. IR fails: 2.34% static drop on VDD
+crossings, electrical, parasitics, corners, power, clocks, sdc, exceptions, constrained and goals
+pass. IR fails: 2.34% static drop on VDD
 against 2% (run 13: 1.83%), beside B4, cause not yet found. Slack fails on one endpoint: hold at SS
 is -2.2 ps from the port scan_in[3] into a scan input, while setup is met at every corner (+5.4 ps
 at SS) and hold at TT and FF (+1.4 and +2.1 ps). The router left one short: a scan link routed
@@ -87,15 +88,15 @@ swaps from dfe7a35 and its ECO route and final stages from 63850fb.
 | router violations | none | 1 (M3 short in the keep-out) | run 14 | dfe7a35+3 |
 | DRC | no class beyond a stock block's | pass | run 14 | dfe7a35+3 |
 | LVS | clean | pass | run 14 | dfe7a35+3 |
-| routing check | clean | not ended at this commit (run 13: 1 M2 spacing violation) | run 14 | dfe7a35+3 |
+| routing check | clean | 1 M3 short (the scan link through the keep-out) | run 14 | dfe7a35+3 |
 | static IR drop | at most 2% per rail | 2.34% VDD (over), VSS passed | run 14 | dfe7a35+3 |
-| power on the workload | reported | 113.9 mW at TT | run 13 | 813f4c7+4 |
+| power on the workload | reported | 108.5 mW at TT | run 14 | dfe7a35+3 |
 | SLVT share | at most 35% | 9.2% | run 14, rule report | dfe7a35+3 |
 | utilization, final | reported | 51.6% | run 14, rule report | dfe7a35+3 |
 | clock trunk below M6 beyond pin access | none | 155 shapes on 2,278 trunk nets | run 14, rule report | dfe7a35+3 |
 | padding, reserved tracks | no violation | none, none | run 13, rule report | 813f4c7+4 |
-| scan shift, reset simulation | pass | pass, pass | run 13 | 813f4c7+4 |
-| sign-off verdict | SIGNOFF PASS | not ended at this commit; slack fails on one hold endpoint (run 13: SIGNOFF FAIL) | run 14 | dfe7a35+3 |
+| scan shift, reset simulation | pass | pass, pass | run 14 | dfe7a35+3 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (ir, slack; open: routing) | run 14 | dfe7a35+3 |
 
 ## Tools
 
