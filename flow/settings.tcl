@@ -155,6 +155,12 @@ set stack_strap_margin_um  0.3
 set stack_end_reach_um     1.2
 set macro_stack_spacing_um 0.25
 set short_rail_um          20.0
+# Within this distance of a rail segment's end the rail is tied to every
+# strap of its net, since the end is fed from one side only. Run 14's drop
+# peak (2.34% on VDD) lay at the end of the rails west of B4, on a clock
+# gate, 1.3 um from the rail end at its halo; three strap pitches halve
+# the longest one-sided run of rail.
+set rail_end_dense_um      16.2
 
 # Rows shorter than this are cut, since a strap of each net must cross
 # every rail segment
@@ -227,6 +233,11 @@ set eco_cap_margin_percent   10
 # sign-off's at FF in run 13 (-15.3 ps in both); the new buffers' wires only
 # add delay once routed.
 set eco_route_hold_margin_ps 2
+# Paths from input ports get a larger margin: in run 14 sign-off read the
+# hold of scan_in[3] into its scan flop 5.5 ps worse at SS than the flow's
+# extracted timing (-2.2 against +3.3 ps); the difference of port paths
+# has not been explained.
+set eco_route_port_hold_margin_ps 8
 
 # ======================================================================
 # Routing and finishing

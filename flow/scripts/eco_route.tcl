@@ -75,15 +75,21 @@ set eco_hold_rounds      8
 set eco_hold_setup_guard 60.0
 set hold_buffers 0
 set hold_left {}
+set eco_route_search_margin_ps [expr {max($eco_route_hold_margin_ps, $eco_route_port_hold_margin_ps)}]
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     set endpoints [dict create]
     foreach corner [list $fast_corner $slow_corner] {
-        foreach path [find_timing_paths -path_delay min -slack_max $eco_route_hold_margin_ps \
+        foreach path [find_timing_paths -path_delay min -slack_max $eco_route_search_margin_ps \
                           -group_path_count 5000 -endpoint_path_count 1 -scenes $corner] {
             set pin [get_property $path endpoint]
             if {[get_property $pin direction] ne "input"} continue
             set name [get_full_name $pin]
             set slack [get_property $path slack]
+            # A path from an input port (a port's name has no hierarchy
+            # separator) is held to the larger port margin
+            set start [get_full_name [get_property $path startpoint]]
+            set margin [expr {[string first / $start] < 0 ? $eco_route_port_hold_margin_ps : $eco_route_hold_margin_ps}]
+            if {$slack >= $margin} continue
             if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
                 dict set endpoints $name $slack
             }
@@ -103,8 +109,9 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
             -buffer_name eco_hold_$hold_buffers -net_name eco_hold_${hold_buffers}_net
         incr added
     }
-    puts $report [format "hold round %d: %d endpoints under %.1f ps, %d buffers added, %d left for setup" \
-                      $round [dict size $endpoints] $eco_route_hold_margin_ps $added [llength $hold_left]]
+    puts $report [format "hold round %d: %d endpoints under %.1f ps (%.1f ps from ports), %d buffers added, %d left for setup" \
+                      $round [dict size $endpoints] $eco_route_hold_margin_ps $eco_route_port_hold_margin_ps \
+                      $added [llength $hold_left]]
     if {$added == 0} break
 }
 foreach line $hold_left {

@@ -47,7 +47,8 @@ pdngen
 # track under its M9 strap. Where the rail's own height would put the M6
 # pad on a reserved track, or the M8 pad against a strap of the other
 # net, an M5 jog moves the upper part to the nearest free M6 track. Each
-# rail is tied to every second strap of its net.
+# rail is tied to every second strap of its net, and to every strap near
+# its ends.
 
 proc boxes_on {net layer_name} {
     set boxes {}
@@ -92,6 +93,7 @@ set max_jog         [expr {round($stack_max_jog_um * $dbu_per_um)}]
 set end_reach       [expr {round($stack_end_reach_um * $dbu_per_um)}]
 set macro_spacing   [expr {round($macro_stack_spacing_um * $dbu_per_um)}]
 set short_rail      [expr {round($short_rail_um * $dbu_per_um)}]
+set rail_end_dense  [expr {round($rail_end_dense_um * $dbu_per_um)}]
 
 set free_m6 [free_tracks M6]
 set free_m7 [free_tracks M7]
@@ -250,11 +252,17 @@ foreach net_name {VDD VSS} {
             if {$y < $strap_y0 - $end_reach || $y > $strap_y1 + $end_reach} continue
             lappend crossing [list $x [expr {($index + $parity) % 2}] $strap_y0 $strap_y1]
         }
-        # Short rail segments, between macros, are tied to every strap
+        # Short rail segments, between macros, are tied to every strap.
+        # Near its ends a rail is fed from one side only, and the cells
+        # beside a macro (its clock gate and clock buffers) sit there:
+        # within rail_end_dense of either end every strap is tied too.
         if {$x1 - $x0 < $short_rail} {
             set chosen $crossing
         } else {
-            set chosen [lmap place $crossing { expr {[lindex $place 1] ? [continue] : $place} }]
+            set chosen [lmap place $crossing {
+                set x [lindex $place 0]
+                expr {[lindex $place 1] && $x - $x0 > $rail_end_dense && $x1 - $x > $rail_end_dense ? [continue] : $place}
+            }]
         }
         if {$chosen eq {} && $crossing ne {}} { set chosen [list [lindex $crossing 0]] }
         set fed 0
