@@ -238,6 +238,12 @@ set eco_route_hold_margin_ps 2
 # extracted timing (-2.2 against +3.3 ps); the difference of port paths
 # has not been explained.
 set eco_route_port_hold_margin_ps 8
+# Setup in the ECO route: endpoints under this margin at SS after the ECO
+# stage's swaps get a stronger driver on their path's slowest stage, and an
+# SLVT endpoint flop, in up to this many rounds. The flow's extracted setup
+# equalled sign-off's at SS in run 14 (+5.4 ps in both).
+set eco_route_setup_margin_ps 5
+set eco_route_setup_rounds    4
 
 # ======================================================================
 # Routing and finishing

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco_route.tcl: hold and slew ECO on the routed database, routed again
+# eco_route.tcl: setup, hold and slew ECO on the routed database, routed again
 # ----------------------------------------------------------------------
 #
 # The last hold and slew misses show only on the extracted route: run 13
@@ -8,6 +8,8 @@
 # stage reads the swapped database (5_4_eco) with the parasitics that the
 # ECO stage extracted, and on an incremental global route
 #
+#   - gives the slowest stage of each path under the setup margin at the
+#     slow corner a stronger master, and its endpoint flop an SLVT twin,
 #   - puts a hold buffer in front of each endpoint that misses the hold
 #     margin at the fast or the slow corner, where the setup slack at the
 #     slow corner leaves room for it, in rounds until none is left,
@@ -61,6 +63,111 @@ global_route -start_incremental
 step_done "global route start"
 
 set report [open $report_dir/${eco_output}_changes.txt w]
+
+# ======================================================================
+# Setup
+# ======================================================================
+
+# A stronger master of the same function and flavour: the next drive
+# strength up that the kit has, by the number after the x in its name
+proc stronger_master {master_name} {
+    if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master_name -> base drive suffix flavour]} {
+        return ""
+    }
+    set current [string map {p .} $drive]
+    set best ""
+    set best_drive 1e9
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp "^${base}x(\[0-9p\]+)f?_${flavour}\$" $name -> other]} continue
+            set value [string map {p .} $other]
+            if {$value > $current && $value < $best_drive} {
+                set best $name
+                set best_drive $value
+            }
+        }
+    }
+    return $best
+}
+
+# The ECO stage's swaps leave the paths whose cells are SLVT already (run
+# 16: -3.8 ps at SS on a ring bank's accumulate path, behind a BUFx5 of 37
+# loads). Each round takes the endpoints under the setup margin at the slow
+# corner. On each such path the data-path cell with the longest delay gets
+# the next stronger master of its function, and the endpoint flop, if LVT,
+# its SLVT twin (a shorter setup time) when its own hold slack at either
+# corner stays above the hold guard. Cells are resized in place; the
+# legalization below moves them where they overlap.
+set setup_resized 0
+set setup_swapped 0
+set setup_round 0
+set setup_hold_guard 10.0
+while {$setup_round < $eco_route_setup_rounds} {
+    incr setup_round
+    set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                   -slack_max $eco_route_setup_margin_ps -scenes $slow_corner]
+    # Paths are read in full before the first change, which invalidates them
+    set upsize [dict create]
+    set flops  [dict create]
+    foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set in_data 0
+        set previous ""
+        set worst_delay -1
+        set worst_inst ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            set arrival [get_property $point arrival]
+            if {$name eq $start} { set in_data 1 }
+            if {$in_data && $previous ne "" && [get_property $pin direction] eq "output"} {
+                set delay [expr {$arrival - $previous}]
+                if {$delay > $worst_delay} {
+                    set worst_delay $delay
+                    set worst_inst [get_full_name [get_cells -of_objects $pin]]
+                }
+            }
+            set previous $arrival
+        }
+        if {$worst_inst ne ""} { dict set upsize $worst_inst 1 }
+        set end_pin [get_property $path endpoint]
+        if {[get_property $end_pin direction] eq "input"} {
+            dict set flops [get_full_name [get_cells -of_objects $end_pin]] [get_full_name $end_pin]
+        }
+    }
+    set round_changes 0
+    foreach inst_name [dict keys $upsize] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst isBlock]} continue
+        set new [stronger_master [[$inst getMaster] getName]]
+        if {$new eq ""} continue
+        replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$new] 0]
+        incr setup_resized
+        incr round_changes
+    }
+    dict for {inst_name pin_name} $flops {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst isBlock]} continue
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_L $master]} continue
+        set twin [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]
+        if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+        set hold_slack [get_property [get_pins $pin_name] slack_min]
+        if {$hold_slack ne "" && $hold_slack < $setup_hold_guard} continue
+        replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$twin] 0]
+        incr setup_swapped
+        incr round_changes
+    }
+    puts $report [format "setup round %d: %d endpoints under %.1f ps at %s, %d cells resized or swapped" \
+                      $setup_round [llength $paths] $eco_route_setup_margin_ps $slow_corner $round_changes]
+    if {$round_changes == 0} break
+}
+sta::find_timing -full_update
+set setup_left [llength [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                             -slack_max $eco_route_setup_margin_ps -scenes $slow_corner]]
+puts $report "setup: $setup_resized cells given a stronger master, $setup_swapped endpoint flops to SLVT; endpoints still under the margin: $setup_left"
+step_done "setup"
 
 # ======================================================================
 # Hold buffers at the endpoints
@@ -126,29 +233,6 @@ step_done "hold buffers"
 # ======================================================================
 # Slew
 # ======================================================================
-
-# A stronger master of the same function and flavour: the next drive
-# strength up that the kit has, by the number after the x in its name
-proc stronger_master {master_name} {
-    if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master_name -> base drive suffix flavour]} {
-        return ""
-    }
-    set current [string map {p .} $drive]
-    set best ""
-    set best_drive 1e9
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set name [$master getName]
-            if {![regexp "^${base}x(\[0-9p\]+)f?_${flavour}\$" $name -> other]} continue
-            set value [string map {p .} $other]
-            if {$value > $current && $value < $best_drive} {
-                set best $name
-                set best_drive $value
-            }
-        }
-    }
-    return $best
-}
 
 set slew_limit [expr {$max_transition_ps * (1 - $eco_slew_margin_percent / 100.0)}]
 set split_nets [split_slow_nets $slew_limit $load_slew_group_size $load_slew_buffer \
