@@ -1,0 +1,122 @@
+====================================================================
+Run 16: make signoff with the keep-out detours and the rail-end grid
+====================================================================
+
+1. The run
+==========
+
+Run 16 is a whole flow (``make -C flow final`` with THREADS=14) in a clean
+clone of commit 9b40537 under /var/cache, with an empty build folder, on a
+new machine of the same kind. It carries the fixes that run 14's sign-off
+called for (the record of run 14, sections 5 and 6):
+
+=================================================  =======  ==================================
+fix                                                commit   miss it addresses
+=================================================  =======  ==================================
+scan links around the via keep-out's corners       beb4652  run 14's M3 short and 143 overflows
+rails tied to every strap near their ends          9b40537  run 14's 2.34% static drop on VDD
+8 ps hold margin for port paths in the ECO route   9b40537  run 14's -2.2 ps at SS from scan_in[3]
+setup round in the ECO route                       6e56a11  run 16's -3.8 ps at SS after the ECO
+=================================================  =======  ==================================
+
+Run 16 was run 15's probe (section 5 of run 14's record) carried to the
+end. The flow ran from synthesis to the ECO route's detailed route on
+9b40537. The ECO stage's extracted timing then showed setup missed by
+3.8 ps at SS (section 3), which the ECO route's edits could not mend, so
+the ECO route was stopped in its detailed route, the clone was brought to
+commit 6e56a11, which adds a setup round to the ECO route stage, and the
+flow was started again from the ECO route. Commit 6e56a11 changes the
+inputs of the earlier stages only in settings that the ECO route alone
+reads (settings.tcl), so their databases were kept: their dates were set
+in stage order, and make went on from the ECO route stage. Commit 51d7c7c
+between them changes a document only.
+
+The placement is the same as run 14's (utilization 49.1%, setup WNS at
+SS -17.3 ps on the placement estimate): synthesis, the floorplan and
+placement repeat exactly at 14 threads, and the grid's new stacks do not
+move cells.
+
+2. Grid
+=======
+
+The grid stage now ties each rail to every strap of its net within
+16.2 um of either end, where a rail is fed from one side only; run 14's
+drop peak (2.34% on VDD at (257.472, 85.05) um) lay 1.3 um from the end
+of a rail at B4's halo. The stage's report
+(build/flow/reports/pdn_stacks.txt)::
+
+   VDD     27067 stacks      0 places without a free track    0 rail segments unfed
+   VSS     27764 stacks      0 places without a free track    0 rail segments unfed
+
+3. Placement to the first detailed route
+========================================
+
+The following table compares the stages' figures with run 14's (flow's
+STA, SS for setup, FF for hold; the tree on the placement estimate, the
+global route and its repair on the global-route estimate).
+
+=========================================  =====================  =====================
+figure                                     run 14                 run 16
+=========================================  =====================  =====================
+placed cells, utilization                  156,483, 49.1% placed  the same
+setup WNS at placement                     -17.3 ps               -17.3 ps
+setup, hold WNS after the tree             +5.3 ps, -11.4 ps      +5.3 ps, -2.2 ps
+hold buffers of the tree (RSZ message)     7,746                  9,010
+instances after the tree                   179,630                181,308
+scan links around the keep-out             0                      4 (chain 0)
+global-route overflow                      143 (M3)               1 (M2)
+setup, hold WNS at global route            -47.3 ps, -31.9 ps     -83.9 ps, -30.1 ps
+hold buffers of the route repair           5,578 and 13           4,558 and 9
+cells new, resized or moved by the repair  5,858 moved            4,842
+setup WNS after the repair                 not recorded           -65.0 ps
+hold WNS at FF after the repair            +10.0 ps               +10.0 ps
+nets split for load slew                   35                     40
+detailed route                             57 min, 47.7 GB        54.7 min, 47.8 GB
+router violations                          1 (M3 short)           0
+=========================================  =====================  =====================
+
+The route repair's worst setup path after the repair is a ring bank's
+accumulate path, from ``g_bank[0].u_ring_bank.g_side[0].select_read_2_reg``
+through a BUFx5 of 37 loads (``place16103``) into ``running_word[62]``.
+
+4. ECO stage
+============
+
+The threshold-voltage swaps on the extracted route (flow's STA,
+build/flow/reports/5_4_eco_before.txt and 5_4_eco_after.txt):
+
+==============================  ==============  =============
+figure                          before the ECO  after the ECO
+==============================  ==============  =============
+setup WNS at SS                 -78.9 ps        -3.8 ps
+setup TNS at SS                 -2,786.5 ps     -5.5 ps
+hold WNS at SS                  -3.3 ps         -3.3 ps
+hold WNS at FF                  -8.6 ps         -8.6 ps
+hold TNS                        -61.2 ps        -61.2 ps
+==============================  ==============  =============
+
+474 cells were swapped. The worst path left, from the same
+``select_read_2_reg`` through ``place16103`` into ``running_word[31]``, is
+SLVT from its launch flop to its last gate, so no swap was left on it; its
+largest stage delays are the BUFx5 of 37 loads (77.5 ps) and the OA222
+behind it (89.7 ps). Commit 6e56a11 gives the ECO route a setup round for
+such paths: the slowest stage of each path under 5 ps at SS gets the next
+stronger master of its function, and the endpoint flop, if LVT, its SLVT
+twin where its hold slack allows.
+
+5. ECO route
+============
+
+The ECO route stage's edits before its route
+(build/flow/reports/5_5_eco_route_changes.txt)::
+
+   setup round 1: 3 endpoints under 5.0 ps at SS, 1 cells resized or swapped
+   setup round 2: 0 endpoints under 5.0 ps at SS, 0 cells resized or swapped
+   setup: 1 cells given a stronger master, 0 endpoint flops to SLVT; endpoints still under the margin: 0
+   hold round 1: 75 endpoints under 2.0 ps (8.0 ps from ports), 75 buffers added, 0 left for setup
+   hold round 2: 15 endpoints under 2.0 ps (8.0 ps from ports), 15 buffers added, 0 left for setup
+   hold round 3: 9 endpoints under 2.0 ps (8.0 ps from ports), 9 buffers added, 0 left for setup
+   hold round 4: 2 endpoints under 2.0 ps (8.0 ps from ports), 2 buffers added, 0 left for setup
+   hold round 5: 0 endpoints under 2.0 ps (8.0 ps from ports), 0 buffers added, 0 left for setup
+   hold buffers: 101; endpoints still under the margin: 0
+   slew: 1 nets split into groups of 16 loads
