@@ -244,6 +244,9 @@ set eco_route_port_hold_margin_ps 8
 # equalled sign-off's at SS in run 14 (+5.4 ps in both).
 set eco_route_setup_margin_ps 5
 set eco_route_setup_rounds    4
+# Cells within this distance east or west of a changed cell (and one row
+# north or south) have their nets routed again in the ECO route
+set eco_route_neighbour_x_um  3.0
 
 # ======================================================================
 # Routing and finishing

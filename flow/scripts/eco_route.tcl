@@ -307,8 +307,53 @@ if {[llength $changed_cells] == 0 && [llength $rerouted_nets] == 0} {
 eco_legalize $snapshot
 step_done "legalize changed cells"
 
-# The detailed router keeps a net's old wire unless it is removed.
-set changed_nets [lsort -unique [concat [eco_changed_nets $snapshot] $rerouted_nets]]
+# The detailed router keeps a net's old wire unless it is removed. The
+# nets of the cells beside a new, resized or moved cell lose their wires
+# too: run 16's first ECO route stopped in its second pass with DRT-1231
+# (u_peak_queue.g_entry[8].entry[7]_reg/SI without an access point), on a
+# net that no edit had touched, of a flop beside the ECO's cells. Beside
+# means within eco_route_neighbour_x_um east or west and one row north or
+# south of the changed cell's box.
+set neighbour_nets [dict create]
+set neighbour_bin [expr {round(4 * $eco_route_neighbour_x_um * [$block getDbUnitsPerMicron])}]
+set reach_x [expr {round($eco_route_neighbour_x_um * [$block getDbUnitsPerMicron])}]
+set reach_y [[[lindex [$block getRows] 0] getSite] getHeight]
+set near_boxes [dict create]
+foreach inst [eco_changed_instances $snapshot] {
+    set box [$inst getBBox]
+    set region [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+                    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    lassign $region rx0 ry0 rx1 ry1
+    for {set bx [expr {$rx0 / $neighbour_bin}]} {$bx <= $rx1 / $neighbour_bin} {incr bx} {
+        for {set by [expr {$ry0 / $neighbour_bin}]} {$by <= $ry1 / $neighbour_bin} {incr by} {
+            dict lappend near_boxes "$bx $by" $region
+        }
+    }
+}
+set neighbour_cells 0
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} continue
+    set box [$inst getBBox]
+    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $neighbour_bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $neighbour_bin}]"
+    if {![dict exists $near_boxes $key]} continue
+    set near 0
+    foreach region [dict get $near_boxes $key] {
+        lassign $region rx0 ry0 rx1 ry1
+        if {[$box xMax] >= $rx0 && [$box xMin] <= $rx1 && [$box yMax] >= $ry0 && [$box yMin] <= $ry1} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} continue
+    incr neighbour_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set neighbour_nets [$net getName] $net
+    }
+}
+puts $report "cells beside the changed cells: $neighbour_cells, their nets: [dict size $neighbour_nets]"
+set changed_nets [lsort -unique [concat [eco_changed_nets $snapshot] $rerouted_nets [dict values $neighbour_nets]]]
 set destroyed 0
 foreach net $changed_nets {
     set wire [$net getWire]
