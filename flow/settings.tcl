@@ -232,21 +232,27 @@ set eco_cap_margin_percent   10
 # under this margin on the extracted route, where the flow's hold equalled
 # sign-off's at FF in run 13 (-15.3 ps in both); the new buffers' wires only
 # add delay once routed.
-set eco_route_hold_margin_ps 2
+set eco_route_hold_margin_ps 5
 # Paths from input ports get a larger margin: in run 14 sign-off read the
 # hold of scan_in[3] into its scan flop 5.5 ps worse at SS than the flow's
 # extracted timing (-2.2 against +3.3 ps); the difference of port paths
 # has not been explained.
-set eco_route_port_hold_margin_ps 8
+set eco_route_port_hold_margin_ps 10
 # Setup in the ECO route: endpoints under this margin at SS after the ECO
 # stage's swaps get a stronger driver on their path's slowest stage, and an
 # SLVT endpoint flop, in up to this many rounds. The flow's extracted setup
 # equalled sign-off's at SS in run 14 (+5.4 ps in both).
-set eco_route_setup_margin_ps 5
+set eco_route_setup_margin_ps 10
 set eco_route_setup_rounds    4
 # Cells within this distance east or west of a changed cell (and one row
 # north or south) have their nets routed again in the ECO route
 set eco_route_neighbour_x_um  3.0
+# With every net routed again, the route's slack moves by a few ps against
+# the first route's: the ECO route's setup and hold margins above are set
+# for that (10, 5 and 10 ps; run 16's first attempt used 5, 2 and 8).
+# Every net routed again from its guide in the ECO route (1), or only the
+# changed nets and their neighbours' (0)
+set eco_route_reroute_all     1
 
 # ======================================================================
 # Routing and finishing

@@ -354,6 +354,19 @@ foreach inst [$block getInsts] {
 }
 puts $report "cells beside the changed cells: $neighbour_cells, their nets: [dict size $neighbour_nets]"
 set changed_nets [lsort -unique [concat [eco_changed_nets $snapshot] $rerouted_nets [dict values $neighbour_nets]]]
+# That was not enough: the net of run 16's DRT-1231 lay beyond every
+# changed cell's neighbours (a probe of the stage before its route). With
+# eco_route_reroute_all set, every net loses its wire and keeps its guide,
+# so that the router finds access points for every pin again; the route
+# then takes about as long as the first one.
+if {$eco_route_reroute_all} {
+    set changed_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        lappend changed_nets $net
+    }
+    puts $report "every net is routed again from its guide: [llength $changed_nets] nets"
+}
 set destroyed 0
 foreach net $changed_nets {
     set wire [$net getWire]
