@@ -15,8 +15,9 @@ fix                                                commit   miss it addresses
 =================================================  =======  ==================================
 scan links around the via keep-out's corners       beb4652  run 14's M3 short and 143 overflows
 rails tied to every strap near their ends          9b40537  run 14's 2.34% static drop on VDD
-8 ps hold margin for port paths in the ECO route   9b40537  run 14's -2.2 ps at SS from scan_in[3]
+port-path hold margin in the ECO route (8, 10 ps)  9b40537  run 14's -2.2 ps at SS from scan_in[3]
 setup round in the ECO route                       6e56a11  run 16's -3.8 ps at SS after the ECO
+every net routed again in the ECO route            7267432  DRT-1231 in the first ECO route
 =================================================  =======  ==================================
 
 Run 16 was run 15's probe (section 5 of run 14's record) carried to the
@@ -28,8 +29,11 @@ commit 6e56a11, which adds a setup round to the ECO route stage, and the
 flow was started again from the ECO route. Commit 6e56a11 changes the
 inputs of the earlier stages only in settings that the ECO route alone
 reads (settings.tcl), so their databases were kept: their dates were set
-in stage order, and make went on from the ECO route stage. Commit 51d7c7c
-between them changes a document only.
+in stage order, and make went on from the ECO route stage. That ECO route
+stopped in its detailed route (section 5); the clone was brought to commit
+7267432 in the same way, and make went on from the ECO route stage again.
+The commits between 9b40537 and 7267432 change only the ECO route stage,
+its settings and documents.
 
 The placement is the same as run 14's (utilization 49.1%, setup WNS at
 SS -17.3 ps on the placement estimate): synthesis, the floorplan and
@@ -107,7 +111,7 @@ twin where its hold slack allows.
 5. ECO route
 ============
 
-The ECO route stage's edits before its route
+First attempt (commit 6e56a11). The stage's edits before its route
 (build/flow/reports/5_5_eco_route_changes.txt)::
 
    setup round 1: 3 endpoints under 5.0 ps at SS, 1 cells resized or swapped
@@ -120,3 +124,45 @@ The ECO route stage's edits before its route
    hold round 5: 0 endpoints under 2.0 ps (8.0 ps from ports), 0 buffers added, 0 left for setup
    hold buffers: 101; endpoints still under the margin: 0
    slew: 1 nets split into groups of 16 loads
+   slew: 22 drivers given a stronger master
+   cells new, resized or moved: 136
+   nets changed: 255, wires removed: 142
+
+Its detailed route stopped in the second optimization pass, about 50
+minutes in, with 32 violations left::
+
+   [ERROR DRT-1231] Pin u_peak_queue.g_entry\[8\].entry\[7\]_reg/SI does not have access point
+
+The pin's net ``_121089_`` (a scan link from ``g_entry[8].entry[39]_reg``)
+had kept its wire: no edit touched it. Commit d6cbf40 took the nets of
+every cell within 3 um east or west and one row north or south of a
+changed cell as well; a probe of the stage up to its route
+(ECO_ROUTE_DRY=1, with the net's wire printed) showed 3,933 such cells and
+7,177 nets, but ``_121089_`` still with its wire, so its flop lies beyond
+every changed cell's neighbours and the cause is not a neighbour's edit.
+Commit 7267432 therefore removes every net's wire and keeps the guides, so
+that the router finds access points for every pin again, at about the
+first route's time. Since a new route of every net moves the slack by a
+few ps against the first route, the same commit sets the stage's margins
+to 10 ps for setup, 5 ps for hold and 10 ps for hold from ports (first
+attempt: 5, 2 and 8 ps).
+
+Second attempt (commit 7267432)::
+
+   setup round 1: 7 endpoints under 10.0 ps at SS, 2 cells resized or swapped
+   setup round 2: 5 endpoints under 10.0 ps at SS, 3 cells resized or swapped
+   setup round 3: 2 endpoints under 10.0 ps at SS, 1 cells resized or swapped
+   setup round 4: 1 endpoints under 10.0 ps at SS, 0 cells resized or swapped
+   setup: 6 cells given a stronger master, 0 endpoint flops to SLVT; endpoints still under the margin: 1
+   hold round 1: 201 endpoints under 5.0 ps (10.0 ps from ports), 201 buffers added, 0 left for setup
+   hold round 2: 30 endpoints under 5.0 ps (10.0 ps from ports), 30 buffers added, 0 left for setup
+   hold round 3: 16 endpoints under 5.0 ps (10.0 ps from ports), 16 buffers added, 0 left for setup
+   hold round 4: 10 endpoints under 5.0 ps (10.0 ps from ports), 10 buffers added, 0 left for setup
+   hold round 5: 0 endpoints under 5.0 ps (10.0 ps from ports), 0 buffers added, 0 left for setup
+   hold buffers: 257; endpoints still under the margin: 0
+   slew: 1 nets split into groups of 16 loads
+   slew: 22 drivers given a stronger master
+   cells beside the changed cells: 7503, their nets: 12753
+   every net is routed again from its guide: 179746 nets
+   cells new, resized or moved: 295
+   nets changed: 179746, wires removed: 179473

@@ -8,7 +8,9 @@ of setup uncertainty, with ideal clocks before the clock tree. Hold is at FF. A 
 figure that the stage does not give. The DRC column counts the markers that sign-off judges;
 run 13's commit is 813f4c7 with four later flow commits applied in its clone, and run 14's is
 dfe7a35 to the ECO swaps with the ECO route and final stages of 63850fb. Run 14's hold column is
-at FF; at SS it missed by 2.2 ps on one endpoint.
+at FF; at SS it missed by 2.2 ps on one endpoint. Run 16's is 9b40537 to the ECO swaps with the ECO
+route of 7267432; its figures are the ECO stage's (flow's STA on the extracted first route), and its
+ECO route added 257 hold buffers before routing every net again.
 
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overflow  DRC      cells, area               hold buffers
@@ -27,6 +29,7 @@ run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overfl
 12   98faa65        5          route repair   -72.4     -2,160.3  +9.3    1         \-       190,463 instances         16,993 tree, 5,635 route
 13   813f4c7+4      5          sign-off run   -2.0      -2.0      -15.3   144       0        156,241 placed            11,300 tree, 5,237 route
 14   dfe7a35+3      5          sign-off run   +5.4      0.0       +2.1    143       0        156,483 placed            7,746 tree, 5,591 route, 24 ECO
+16   9b40537+3      5          ECO route      -3.8      -5.5      -8.6    1         \-       156,483 placed            9,010 tree, 4,567 route, 257 ECO
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:
@@ -66,6 +69,9 @@ Records:
 * r14_release.rst: the whole make signoff with run 13's fixes (the queue
   entry's tied bit, clock gates beside their SRAMs, the second hold round,
   the wider load-slew split) and the new ECO route stage.
+* r16_release.rst: the whole flow with run 14's fixes (scan links around
+  the keep-out, rail ends tied to every strap, the port-path hold margin)
+  and the ECO route's setup round and full new route after DRT-1231.
 
 RTL changes after the freeze
 ============================

@@ -21,18 +21,25 @@ listed in runs/runs.rst, with a record for each.
 
 ## Status
 
-The block is not signed off. Run 14 is the latest whole `make signoff`, from a clean clone of
-commit dfe7a35, brought to 63850fb after its first ECO stage for the new ECO route stage
-(runs/r14_release.rst, which also says why the earlier stages' databases stand for 63850fb). Its
-verdict is SIGNOFF FAIL: 25 checks pass, ir and slack fail and routing stays open. Lock, size, design, structure, bench,
+The block is not signed off. Run 14 is the latest whole `make signoff` with a sign-off verdict, from a
+clean clone of commit dfe7a35, brought to 63850fb after its first ECO stage for the new ECO route
+stage (runs/r14_release.rst, which also says why the earlier stages' databases stand for 63850fb).
+Its verdict is SIGNOFF FAIL: 25 checks pass, ir and slack fail and routing stays open. Lock, size, design, structure, bench,
 coverage, equivalence, mutants, grid, rtl, gate simulation, DRC, LVS, placement, macros,
 crossings, electrical, parasitics, corners, power, clocks, sdc, exceptions, constrained and goals
 pass. IR fails: 2.34% static drop on VDD
-against 2% (run 13: 1.83%), beside B4, cause not yet found. Slack fails on one endpoint: hold at SS
+against 2% (run 13: 1.83%), beside B4. Slack fails on one endpoint: hold at SS
 is -2.2 ps from the port scan_in[3] into a scan input, while setup is met at every corner (+5.4 ps
 at SS) and hold at TT and FF (+1.4 and +2.1 ps). The router left one short: a scan link routed
-through the via keep-out, found and fixed in the scan stitching at beb4652, which takes the
-global-route overflow to zero on run 14's placement (probe) but has not been routed yet.
+through the via keep-out.
+
+Run 16 (runs/r16_release.rst) is a whole flow from a clean clone of 9b40537, brought to 7267432 for
+the ECO route stage, with the fixes for each of run 14's misses: scan links around the keep-out
+(beb4652), rails tied to every strap near their ends (9b40537), a larger hold margin for port paths
+and a setup round in the ECO route (9b40537, 6e56a11), and every net routed again in the ECO route
+(7267432) after its first ECO route stopped with DRT-1231. Its global route had one overflow (M2)
+against run 14's 143, and its first detailed route ended with no violation. Its sign-off has not
+ended at this commit; the figures below are run 14's.
 
 Closed:
 - Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5 (run 13).
@@ -53,9 +60,10 @@ Closed:
 
 Open (signoff/pending holds each with its figure):
 - Hold at SS: -2.2 ps on one scan-input endpoint from scan_in[3] (run 14).
-- Routing: one M3 short of a scan link through the via keep-out (run 14); fixed at beb4652, not
-  yet routed.
-- Static IR drop on VDD: 2.34% against 2% (run 14), beside B4.
+- Routing: one M3 short of a scan link through the via keep-out (run 14); fixed at beb4652, whose
+  first detailed route in run 16 had no violation; sign-off's routing check on it has not ended.
+- Static IR drop on VDD: 2.34% against 2% (run 14), beside B4, at the end of a rail fed from one
+  side; the grid of 9b40537 ties such rail ends to every strap (run 16, not yet measured).
 - Rule report: 155 clock-trunk shapes below M6 beyond pin access (run 14; 1,424 in run 13); its
   low-trunk-wire bad-input case cannot show a failure while the item fails.
 - Release 1.0 waits for the sign-off.
@@ -111,7 +119,7 @@ model's own tests, checks that the generated cases are current, tests the DEF re
 streaming, runs the detect front's own mutation check and shows it failing on a bench that checks
 nothing, runs `signoff run --only lock,design,bench,coverage,mutants`, takes the flow through a quick
 placement in build/ci_flow, runs `signoff run --early` on that database, runs the floorplan check and
-shows it failing on seven bad inputs, and ends with a line `N passed, N failed`. CI took 1,002 s at
+shows it failing on seven bad inputs, and ends with a line `N passed, N failed`. CI took 1,202 s at
 the landing before this one; the simulations and the quick placement run side by side and take
 about 17 minutes between them, which is most of it. The quick placement leaves out the
 timing-driven passes, so its timing is not the flow's.
