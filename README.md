@@ -39,7 +39,11 @@ the ECO route stage, with the fixes for each of run 14's misses: scan links arou
 and a setup round in the ECO route (9b40537, 6e56a11), and every net routed again in the ECO route
 (7267432) after its first ECO route stopped with DRT-1231. Its global route had one overflow (M2)
 against run 14's 143, and its first detailed route ended with no violation. Its sign-off has not
-ended at this commit; the figures below are run 14's.
+ended at this commit; the figures below are run 14's. Its ECO route ended with setup +6.3 ps at SS
+and hold +10.7 ps at SS and +2.4 ps at FF on the flow's extracted timing, and no router violation.
+The sign-off rows for run 14's slack, ir and routing misses were taken off signoff/pending before
+run 16's sign-off, since a row whose check passes fails the verdict; the open items below stand
+until that sign-off has ended.
 
 Closed:
 - Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5 (run 13).
@@ -58,7 +62,7 @@ Closed:
   and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6 and M7.
 - The hand-off to die integration built by `make handoff` (run 13's database; doc/integration.rst).
 
-Open (signoff/pending holds each with its figure):
+Open (signoff/pending holds the rule report's rows; run 14's sign-off misses are listed here):
 - Hold at SS: -2.2 ps on one scan-input endpoint from scan_in[3] (run 14).
 - Routing: one M3 short of a scan link through the via keep-out (run 14); fixed at beb4652, whose
   first detailed route in run 16 had no violation; sign-off's routing check on it has not ended.
