@@ -166,3 +166,33 @@ Second attempt (commit 7267432)::
    every net is routed again from its guide: 179746 nets
    cells new, resized or moved: 295
    nets changed: 179746, wires removed: 179473
+
+The route of every net took 50.2 minutes at 14 threads and peaked at
+46.7 GB; it ended with no violation (42,208, 5,236, 3,178, 51 and 0 after
+its five passes).
+The flow's timing of the ECO-routed database, extracted in a session of its
+own (build/flow/reports/5_5_eco_route_after.txt), against the ECO stage's:
+
+==============================  ===================  ==================
+figure (flow's STA, extracted)  after the ECO swaps  after the ECO route
+==============================  ===================  ==================
+setup WNS at SS                 -3.8 ps              +6.3 ps
+setup TNS at SS                 -5.5 ps              0.0 ps
+hold WNS at SS                  -3.3 ps              +10.7 ps
+hold WNS at FF                  -8.6 ps              +2.4 ps
+hold TNS                        -61.2 ps             0.0 ps
+instances                       186,157              186,426
+==============================  ===================  ==================
+
+6. Final database
+=================
+
+The final stage (fill, netlist, SPEF, SDC, GDS and the database's views)
+ran on the ECO-routed database; the final database holds 1,426,057
+instances with fill. The units of the final layout, drawn by
+flow/scripts/region_image.py (``make region-image``, generated):
+
+.. image:: images/r16_regions.png
+
+The clock trunk on M6 and M7 is drawn in images/r16_trunk.png by the same
+script.
