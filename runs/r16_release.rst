@@ -196,3 +196,32 @@ flow/scripts/region_image.py (``make region-image``, generated):
 
 The clock trunk on M6 and M7 is drawn in images/r16_trunk.png by the same
 script.
+
+7. Own scripts
+==============
+
+The rule report (scripts/final_rules.sh) on the final database, its own
+lines::
+
+   FAIL clock_trunk_layers 2677 trunk nets, 0 unrouted, 20530 shapes below M6 within 1.0 um of a pin, 209 beyond, first clknet_leaf_31_clk M5 wire 0.128 um at 212.688 148.420
+   PASS padding            56821 padded cells of 230 masters, 0 with a neighbour within 1 site
+   PASS reserved_tracks    2329 reserved tracks on M6 and M7, 0 without blockage, 0 of 70488 net and 0 of 328986 supply shapes on them
+   PASS slvt_share         8.9% SLVT, 15852 of 177496 cells without taps, fill and decap, at most 35%
+   PASS utilization        51.7% of 87494.6 um2 core, 28009.3 um2 cells and 17242.1 um2 macros, 48% set at the start
+
+Clock insertion at SS (min, mean, max) is 460.7, 543.9 and 605.8 ps at
+the 34,201 register pins (spread 145.1 ps), and 502.0, 515.7 and 543.1 ps
+at the 22 SRAM clock pins; the mean is within the plan's 600 ps budget and
+the spread within its 170 ps (run 14: 519.0 ps mean, 146.4 ps spread).
+
+The 209 trunk shapes below M6 beyond pin access (run 14: 155) were read
+from the report's list, which holds the first 200 (build/final_rules/
+final_rules_SS.txt); the 9 others were not read. The 200 lie on 36 of the
+2,677 trunk nets, 42 of them on ``clknet_leaf_24_clk``. By layer: 158 on
+M5 (101 vias, 52 wires, 5 patches), 20 on M3, 18 on M4 and 4 on M2; by
+length, 164 under 0.2 um (vias, patches and M5 jogs between M6 segments),
+7 from 0.2 to 0.5 um and 29 from 1.0 to 1.9 um (M2 to M4 wires just beyond
+the 1.0 um pin reach, longest 1.872 um on M4 of ``clknet_leaf_49_clk``).
+None of the 200 is a trunk run on a low layer; the detailed router makes
+them where it changes track or reaches a pin. The item stays open in
+signoff/pending.
