@@ -225,3 +225,64 @@ the 1.0 um pin reach, longest 1.872 um on M4 of ``clknet_leaf_49_clk``).
 None of the 200 is a trunk run on a low layer; the detailed router makes
 them where it changes track or reaches a pin. The item stays open in
 signoff/pending.
+
+8. Sign-off
+===========
+
+``make signoff SIGNOFF_ARGS=--record`` (THREADS=14) started at about
+00:26 on the final database, at commit 0007b42, which takes run 14's
+slack, ir and routing rows off signoff/pending, since a row whose check
+passes fails the verdict; the flow step found every stage current. The
+checks that had ended by this record's commit (the tool's lines)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 94 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 248 s
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  placement    4 of 4 items passed, 275 s
+   PASS  crossings    8 of 8 items passed, 429 s
+   PASS  mutants      3 of 3 items passed, 504 s
+   PASS  grid         7 of 7 items passed, 899 s
+   PASS  lvs          7 of 7 items passed, 1106 s
+   PASS  gatesim      24 of 24 items passed, 1261 s
+   PASS  rtl          7 of 7 items passed, 1300 s
+   PASS  drc          3 of 3 items passed, 1504 s
+   PASS  power        4 of 4 items passed, 2711 s
+   PASS  electrical   13 of 13 items passed, 3339 s
+   PASS  parasitics   3 of 3 items passed, 3342 s
+   PASS  slack        36 of 36 items passed, 3348 s
+   PASS  corners      11 of 11 items passed, 3348 s
+   PASS  exceptions   3 of 3 items passed, 5414 s
+   PASS  constrained  19 of 19 items passed, 5414 s
+   PASS  clocks       16 of 16 items passed, 5415 s
+   PASS  sdc          21 of 21 items passed, 5415 s
+   PASS  ir           2 of 2 items passed, 5709 s
+
+The lock check had nothing to compare in this clone, which has no copy of
+the locked files beside it; the lock is compared by CI (``make test``).
+
+Sign-off's worst slacks by mode and corner (its timing reports,
+build/signoff/brisk_pkf/timing):
+
+======  ======  ============  =========
+mode    corner  setup WNS     hold WNS
+======  ======  ============  =========
+func    SS      +6.3 ps       +10.7 ps
+func    TT      +134.9 ps     +7.2 ps
+func    FF      +196.1 ps     +2.4 ps
+shift   SS      +5,155.6 ps   +10.7 ps
+shift   TT      +5,349.6 ps   +7.2 ps
+shift   FF      +5,459.8 ps   +2.4 ps
+======  ======  ============  =========
+
+Setup at SS and hold at FF equal the flow's extracted timing of the ECO
+route (+6.3 and +2.4 ps). The worst slew is 0.314 ns at SS against 0.32
+ns (``g_bank[3].u_ring_bank._1388_/A``). The static drop is 1.45% on VDD
+and 1.45% on VSS (worst 10.1 mV; run 14: 2.34% on VDD), so the rail-end
+stacks took the peak under the 2% limit.
