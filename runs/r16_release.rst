@@ -286,3 +286,10 @@ route (+6.3 and +2.4 ps). The worst slew is 0.314 ns at SS against 0.32
 ns (``g_bank[3].u_ring_bank._1388_/A``). The static drop is 1.45% on VDD
 and 1.45% on VSS (worst 10.1 mV; run 14: 2.34% on VDD), so the rail-end
 stacks took the peak under the 2% limit.
+
+Beside the sign-off, the project's own scripts on the final database and
+netlist: scan shift (scripts/scan_shift_sim.sh), the reset simulation and
+the gate-level bad inputs pass; the rule report fails on the trunk shapes
+(section 7), and its bad-input run shows six of its seven cases failing
+as they should, while the low-trunk-wire case cannot show a failure as
+long as the item already fails on the database.

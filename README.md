@@ -21,29 +21,19 @@ listed in runs/runs.rst, with a record for each.
 
 ## Status
 
-The block is not signed off. Run 14 is the latest whole `make signoff` with a sign-off verdict, from a
-clean clone of commit dfe7a35, brought to 63850fb after its first ECO stage for the new ECO route
-stage (runs/r14_release.rst, which also says why the earlier stages' databases stand for 63850fb).
-Its verdict is SIGNOFF FAIL: 25 checks pass, ir and slack fail and routing stays open. Lock, size, design, structure, bench,
-coverage, equivalence, mutants, grid, rtl, gate simulation, DRC, LVS, placement, macros,
-crossings, electrical, parasitics, corners, power, clocks, sdc, exceptions, constrained and goals
-pass. IR fails: 2.34% static drop on VDD
-against 2% (run 13: 1.83%), beside B4. Slack fails on one endpoint: hold at SS
-is -2.2 ps from the port scan_in[3] into a scan input, while setup is met at every corner (+5.4 ps
-at SS) and hold at TT and FF (+1.4 and +2.1 ps). The router left one short: a scan link routed
-through the via keep-out.
+The block is not yet signed off. Run 16 (runs/r16_release.rst) is a whole flow from a clean clone of
+9b40537, brought to 7267432 for the ECO route stage (the record says why the earlier stages'
+databases stand for it), with `make signoff SIGNOFF_ARGS=--record` at 0007b42 on its final database.
+At this commit every sign-off check but routing has ended, and all of them pass: size, design,
+structure, bench, coverage, equivalence, placement, crossings, mutants, grid, LVS, gate simulation,
+rtl, DRC, power, electrical, parasitics, slack, corners, exceptions, constrained, clocks, sdc and IR
+(lock, rebuilt, frozen and antenna not applicable). Setup is met at every corner (+6.3 ps at SS),
+hold at every corner (+2.4 ps at FF), and the static drop is 1.45% on each rail. The routing check
+(run 14: one short at the via keep-out, fixed by beb4652; run 16's routes ended with no router
+violation) and the verdict have not ended at this commit.
 
-Run 16 (runs/r16_release.rst) is a whole flow from a clean clone of 9b40537, brought to 7267432 for
-the ECO route stage, with the fixes for each of run 14's misses: scan links around the keep-out
-(beb4652), rails tied to every strap near their ends (9b40537), a larger hold margin for port paths
-and a setup round in the ECO route (9b40537, 6e56a11), and every net routed again in the ECO route
-(7267432) after its first ECO route stopped with DRT-1231. Its global route had one overflow (M2)
-against run 14's 143, and its first detailed route ended with no violation. Its sign-off has not
-ended at this commit; the figures below are run 14's. Its ECO route ended with setup +6.3 ps at SS
-and hold +10.7 ps at SS and +2.4 ps at FF on the flow's extracted timing, and no router violation.
-The sign-off rows for run 14's slack, ir and routing misses were taken off signoff/pending before
-run 16's sign-off, since a row whose check passes fails the verdict; the open items below stand
-until that sign-off has ended.
+Run 14, the previous sign-off, gave SIGNOFF FAIL with ir (2.34% on VDD) and slack (-2.2 ps hold at
+SS from scan_in[3]) failing and routing open on that short.
 
 Closed:
 - Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5 (run 13).
@@ -55,29 +45,31 @@ Closed:
   bench, coverage and mutant checks pass. The detect front, which sign-off's mutant draw leaves out
   because of a tool fault (tried again under signoff 1.6d, same fault), is mutated by the project's
   own check: 29 of 30 caught.
-- The rtl check, which run 13 failed on the queue entry's constant iteration bit, passes in run 14.
-- Slew and capacitance (electrical), DRC and LVS pass in run 14.
+- The rtl check, which run 13 failed on the queue entry's constant iteration bit, passes in runs 14
+  and 16.
+- Slew and capacitance (electrical), DRC and LVS pass in runs 14 and 16.
+- Slack: setup and hold met in both modes at SS, TT and FF (run 16).
+- Static IR drop: 1.45% on VDD and on VSS (run 16), with the rail ends tied to every strap.
 - The outline fixed at RTL freeze at 325.134 x 271.080 um (88,137 um2), held by the floorplan check.
 - Full scan with 16 chains, ordered by clock-gate branch and leaf; the clock tree balanced by branch
   and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6 and M7.
 - The hand-off to die integration built by `make handoff` (run 13's database; doc/integration.rst).
 
-Open (signoff/pending holds the rule report's rows; run 14's sign-off misses are listed here):
-- Hold at SS: -2.2 ps on one scan-input endpoint from scan_in[3] (run 14).
-- Routing: one M3 short of a scan link through the via keep-out (run 14); fixed at beb4652, whose
-  first detailed route in run 16 had no violation; sign-off's routing check on it has not ended.
-- Static IR drop on VDD: 2.34% against 2% (run 14), beside B4, at the end of a rail fed from one
-  side; the grid of 9b40537 ties such rail ends to every strap (run 16, not yet measured).
-- Rule report: 155 clock-trunk shapes below M6 beyond pin access (run 14; 1,424 in run 13); its
-  low-trunk-wire bad-input case cannot show a failure while the item fails.
-- Release 1.0 waits for the sign-off.
+Open (signoff/pending holds the rule report's rows):
+- Sign-off's routing check and verdict on run 16 (running at this commit).
+- Rule report: 209 clock-trunk shapes below M6 beyond pin access (run 16; 155 in run 14), all short:
+  of the 200 listed, 164 under 0.2 um and the longest 1.872 um; its low-trunk-wire bad-input case
+  cannot show a failure while the item fails.
+- Release 1.0 waits for SIGNOFF PASS and a release run.
 
 ## Targets and results
 
 Each row gives the latest measured result of a target, with the run and commit that made it.
-Timing and slew figures are sign-off's on run 14's extracted final database, the others sign-off's or the rule report's on run 13's, unless the row
-says otherwise; runs/runs.rst lists every run. Commit dfe7a35+3 stands for run 14's stages to the ECO
-swaps from dfe7a35 and its ECO route and final stages from 63850fb.
+Timing, slew and IR figures are sign-off's on run 16's extracted final database, the rule report's
+figures the project's own script's on the same database, unless the row says otherwise;
+runs/runs.rst lists every run. Commit 9b40537+3 stands for run 16's stages to the ECO swaps from
+9b40537 and its ECO route and final stages from 7267432; its sign-off ran at 0007b42, whose
+changes after 7267432 are documents and the pending list.
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
@@ -86,29 +78,29 @@ swaps from dfe7a35 and its ECO route and final stages from 63850fb.
 | automaton depth | 5 to 9, nearest 50,000 cells | 5 | run 01 | 1538866 |
 | synthesized logic cells | at most 150,000 | 146,046 (size check) | run 13 | 813f4c7 |
 | outline | die area at most 88,200 um2 | 325.134 x 271.080 um, 88,137 um2 | run 13 | 813f4c7 |
-| placed cells | about 50,000 planned | 156,483 (doc/plan.rst, section 1.1: 156,241 in run 13) | run 14 | dfe7a35 |
-| setup WNS at SS 0.63 V 100 C, func | slack at least 0 | +5.4 ps | run 14 | dfe7a35+3 |
-| setup WNS at TT, FF, func | slack at least 0 | +163.3, +223.1 ps | run 14 | dfe7a35+3 |
-| hold WNS at FF, TT, SS, func | slack at least 0 | +2.1, +1.4, -2.2 ps (SS: 1 endpoint, from scan_in[3]) | run 14 | dfe7a35+3 |
-| hold WNS in shift | slack at least 0 | -2.2 ps at SS (the same endpoint); reset inputs met | run 14 | dfe7a35+3 |
-| slew, capacitance | 0.32 ns, Liberty limits | none over (worst 0.312 ns at SS) | run 14 | dfe7a35+3 |
+| placed cells | about 50,000 planned | 156,483 (doc/plan.rst, section 1.1: 156,241 in run 13) | runs 14 and 16 | dfe7a35, 9b40537 |
+| setup WNS at SS 0.63 V 100 C, func | slack at least 0 | +6.3 ps | run 16 | 9b40537+3 |
+| setup WNS at TT, FF, func | slack at least 0 | +134.9, +196.1 ps | run 16 | 9b40537+3 |
+| hold WNS at FF, TT, SS, func | slack at least 0 | +2.4, +7.2, +10.7 ps | run 16 | 9b40537+3 |
+| hold WNS in shift | slack at least 0 | +2.4 ps at FF, +10.7 ps at SS | run 16 | 9b40537+3 |
+| slew, capacitance | 0.32 ns, Liberty limits | none over (worst 0.314 ns at SS) | run 16 | 9b40537+3 |
 | port skew from the mean arrival | at most 45.45 ps | 24.3 ps at SS | run 13 | 813f4c7+4 |
 | clock pin transition | at most 60 ps | 53.4 ps at TT | run 13 | 813f4c7+4 |
-| clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 459.3, 519.0, 605.7 ps; spread 146.4 ps | run 14, rule report | dfe7a35+3 |
-| hold buffers | reported | 7,746 at the tree (repair's message), 5,591 in the route repair, 24 in the ECO route | run 14 | dfe7a35+3 |
-| global route overflow | none before detailed route | 143 (M3, one scan link through the keep-out); 0 with beb4652 (probe to global route) | run 14 | dfe7a35, beb4652 |
-| router violations | none | 1 (M3 short in the keep-out) | run 14 | dfe7a35+3 |
-| DRC | no class beyond a stock block's | pass | run 14 | dfe7a35+3 |
-| LVS | clean | pass | run 14 | dfe7a35+3 |
-| routing check | clean | 1 M3 short (the scan link through the keep-out) | run 14 | dfe7a35+3 |
-| static IR drop | at most 2% per rail | 2.34% VDD (over), VSS passed | run 14 | dfe7a35+3 |
+| clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 460.7, 543.9, 605.8 ps; spread 145.1 ps | run 16, rule report | 9b40537+3 |
+| hold buffers | reported | 9,010 at the tree (repair's message), 4,567 in the route repair, 257 in the ECO route | run 16 | 9b40537+3 |
+| global route overflow | none before detailed route | 1 (M2); run 14: 143 on M3 from a scan link through the keep-out | run 16 | 9b40537 |
+| router violations | none | 0 after the first route and after the ECO route | run 16 | 9b40537+3 |
+| DRC | no class beyond a stock block's | pass | run 16 | 9b40537+3 |
+| LVS | clean | pass | run 16 | 9b40537+3 |
+| routing check | clean | run 16: not ended at this commit; run 14: 1 M3 short (the scan link through the keep-out) | run 14 | dfe7a35+3 |
+| static IR drop | at most 2% per rail | 1.45% VDD, 1.45% VSS | run 16 | 9b40537+3 |
 | power on the workload | reported | 108.5 mW at TT | run 14 | dfe7a35+3 |
-| SLVT share | at most 35% | 9.2% | run 14, rule report | dfe7a35+3 |
-| utilization, final | reported | 51.6% | run 14, rule report | dfe7a35+3 |
-| clock trunk below M6 beyond pin access | none | 155 shapes on 2,278 trunk nets | run 14, rule report | dfe7a35+3 |
-| padding, reserved tracks | no violation | none, none | run 13, rule report | 813f4c7+4 |
-| scan shift, reset simulation | pass | pass, pass | run 14 | dfe7a35+3 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (ir, slack; open: routing) | run 14 | dfe7a35+3 |
+| SLVT share | at most 35% | 8.9% | run 16, rule report | 9b40537+3 |
+| utilization, final | reported | 51.7% | run 16, rule report | 9b40537+3 |
+| clock trunk below M6 beyond pin access | none | 209 shapes on 2,677 trunk nets, all under 1.9 um | run 16, rule report | 9b40537+3 |
+| padding, reserved tracks | no violation | none, none | run 16, rule report | 9b40537+3 |
+| scan shift, reset simulation | pass | pass, pass | run 16 | 9b40537+3 |
+| sign-off verdict | SIGNOFF PASS | run 16: not ended at this commit (all checks but routing pass); run 14: SIGNOFF FAIL (ir, slack; open: routing) | run 16 | 9b40537+3 |
 
 ## Tools
 
