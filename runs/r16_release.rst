@@ -233,7 +233,7 @@ signoff/pending.
 00:26 on the final database, at commit 0007b42, which takes run 14's
 slack, ir and routing rows off signoff/pending, since a row whose check
 passes fails the verdict; the flow step found every stage current. The
-checks that had ended by this record's commit (the tool's lines)::
+verdict came after about 6,400 s (the tool's lines)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   lock         there is no ../shared/lock, so nothing was compared
@@ -263,9 +263,22 @@ checks that had ended by this record's commit (the tool's lines)::
    PASS  clocks       16 of 16 items passed, 5415 s
    PASS  sdc          21 of 21 items passed, 5415 s
    PASS  ir           2 of 2 items passed, 5709 s
+   PASS  macros       15 of 15 items passed, 5976 s
+   PASS  routing      6 of 6 items passed, 6398 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS brisk_pkf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The run's figures are in runs/signoff.csv (written by signoff --record):
+power on the workload 109.6 mW at TT (run 14: 108.5 mW), wire length
+1,490,400 um, 142,150 timed endpoints, setup slack 6.3 ps and hold slack
+2.4 ps.
 
 The lock check had nothing to compare in this clone, which has no copy of
-the locked files beside it; the lock is compared by CI (``make test``).
+the locked files beside it; the configuration includes the project's copy
+of the locked limits, so their bars were applied.
 
 Sign-off's worst slacks by mode and corner (its timing reports,
 build/signoff/brisk_pkf/timing):

@@ -9,8 +9,8 @@ figure that the stage does not give. The DRC column counts the markers that sign
 run 13's commit is 813f4c7 with four later flow commits applied in its clone, and run 14's is
 dfe7a35 to the ECO swaps with the ECO route and final stages of 63850fb. Run 14's hold column is
 at FF; at SS it missed by 2.2 ps on one endpoint. Run 16's is 9b40537 to the ECO swaps with the ECO
-route of 7267432; its figures are the ECO stage's (flow's STA on the extracted first route), and its
-ECO route added 257 hold buffers before routing every net again.
+route of 7267432, with its sign-off at 0007b42; its figures are sign-off's, and its verdict is
+SIGNOFF PASS.
 
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overflow  DRC      cells, area               hold buffers
@@ -29,7 +29,7 @@ run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overfl
 12   98faa65        5          route repair   -72.4     -2,160.3  +9.3    1         \-       190,463 instances         16,993 tree, 5,635 route
 13   813f4c7+4      5          sign-off run   -2.0      -2.0      -15.3   144       0        156,241 placed            11,300 tree, 5,237 route
 14   dfe7a35+3      5          sign-off run   +5.4      0.0       +2.1    143       0        156,483 placed            7,746 tree, 5,591 route, 24 ECO
-16   9b40537+3      5          ECO route      -3.8      -5.5      -8.6    1         \-       156,483 placed            9,010 tree, 4,567 route, 257 ECO
+16   9b40537+3      5          sign-off run   +6.3      0.0       +2.4    1         0        156,483 placed            9,010 tree, 4,567 route, 257 ECO
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:

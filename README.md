@@ -8,12 +8,12 @@ and sends a background-subtracted 5 x 5 record per peak and a summary per frame 
 AXI4-Stream. It is one flat block, `brisk_pkf`, on ASAP7 with 14 SRAM macros, in a fixed outline of
 325.134 x 271.080 um.
 
-![units of run 13's final layout](runs/images/r13_regions.png)
+![units of run 16's final layout](runs/images/r16_regions.png)
 
-The picture shows run 13's final database by unit, drawn by flow/scripts/region_image.py
+The picture shows run 16's final database by unit, drawn by flow/scripts/region_image.py
 (`make region-image`, generated). The SRAMs are dark grey, the via keep-out on the west edge is
 hatched, and the legend names the units. The clock trunk on M6 and M7 is drawn in
-runs/images/r13_trunk.png.
+runs/images/r16_trunk.png.
 
 The specification is doc/plan.rst. The ports and registers are in doc/interface.rst, the review
 findings in doc/design_review.rst and the die integration notes in doc/integration.rst. Every run is
@@ -21,19 +21,19 @@ listed in runs/runs.rst, with a record for each.
 
 ## Status
 
-The block is not yet signed off. Run 16 (runs/r16_release.rst) is a whole flow from a clean clone of
-9b40537, brought to 7267432 for the ECO route stage (the record says why the earlier stages'
-databases stand for it), with `make signoff SIGNOFF_ARGS=--record` at 0007b42 on its final database.
-At this commit every sign-off check but routing has ended, and all of them pass: size, design,
-structure, bench, coverage, equivalence, placement, crossings, mutants, grid, LVS, gate simulation,
-rtl, DRC, power, electrical, parasitics, slack, corners, exceptions, constrained, clocks, sdc and IR
-(lock, rebuilt, frozen and antenna not applicable). Setup is met at every corner (+6.3 ps at SS),
-hold at every corner (+2.4 ps at FF), and the static drop is 1.45% on each rail. The routing check
-(run 14: one short at the via keep-out, fixed by beb4652; run 16's routes ended with no router
-violation) and the verdict have not ended at this commit.
+The block is signed off: run 16 (runs/r16_release.rst) gave `SIGNOFF PASS brisk_pkf: 27 passed`
+(not applicable: lock, frozen, antenna, rebuilt, levels, faults, record). Run 16 is a whole flow
+from a clean clone of 9b40537, brought to 7267432 for the ECO route stage (the record says why the
+earlier stages' databases stand for it), with `make signoff SIGNOFF_ARGS=--record` at 0007b42 on
+its final database. Setup is met at every corner (+6.3 ps at SS), hold at every corner (+2.4 ps at
+FF), the static drop is 1.45% on each rail, and DRC, LVS and the routing check are clean. The lock
+check had nothing to compare in that clone, which has no copy of the locked files beside it (nor has
+CI's clean clone); the configuration includes the project's copy of the locked limits, so their bars
+were applied.
 
-Run 14, the previous sign-off, gave SIGNOFF FAIL with ir (2.34% on VDD) and slack (-2.2 ps hold at
-SS from scan_in[3]) failing and routing open on that short.
+Of the project's own scripts, scan shift, reset simulation and the gate-level bad inputs pass; the
+rule report fails on its clock-trunk item (below). No release run (`signoff run --release`) has been
+made, so release 1.0 is not tagged.
 
 Closed:
 - Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5 (run 13).
@@ -56,11 +56,10 @@ Closed:
 - The hand-off to die integration built by `make handoff` (run 13's database; doc/integration.rst).
 
 Open (signoff/pending holds the rule report's rows):
-- Sign-off's routing check and verdict on run 16 (running at this commit).
 - Rule report: 209 clock-trunk shapes below M6 beyond pin access (run 16; 155 in run 14), all short:
   of the 200 listed, 164 under 0.2 um and the longest 1.872 um; its low-trunk-wire bad-input case
   cannot show a failure while the item fails.
-- Release 1.0 waits for SIGNOFF PASS and a release run.
+- Release 1.0: the release run (`signoff run --release`) and the hand-off built from its database.
 
 ## Targets and results
 
@@ -92,15 +91,15 @@ changes after 7267432 are documents and the pending list.
 | router violations | none | 0 after the first route and after the ECO route | run 16 | 9b40537+3 |
 | DRC | no class beyond a stock block's | pass | run 16 | 9b40537+3 |
 | LVS | clean | pass | run 16 | 9b40537+3 |
-| routing check | clean | run 16: not ended at this commit; run 14: 1 M3 short (the scan link through the keep-out) | run 14 | dfe7a35+3 |
+| routing check | clean | pass | run 16 | 9b40537+3 |
 | static IR drop | at most 2% per rail | 1.45% VDD, 1.45% VSS | run 16 | 9b40537+3 |
-| power on the workload | reported | 108.5 mW at TT | run 14 | dfe7a35+3 |
+| power on the workload | reported | 109.6 mW at TT | run 16 | 9b40537+3 |
 | SLVT share | at most 35% | 8.9% | run 16, rule report | 9b40537+3 |
 | utilization, final | reported | 51.7% | run 16, rule report | 9b40537+3 |
 | clock trunk below M6 beyond pin access | none | 209 shapes on 2,677 trunk nets, all under 1.9 um | run 16, rule report | 9b40537+3 |
 | padding, reserved tracks | no violation | none, none | run 16, rule report | 9b40537+3 |
 | scan shift, reset simulation | pass | pass, pass | run 16 | 9b40537+3 |
-| sign-off verdict | SIGNOFF PASS | run 16: not ended at this commit (all checks but routing pass); run 14: SIGNOFF FAIL (ir, slack; open: routing) | run 16 | 9b40537+3 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 passed) | run 16 | 9b40537+3 |
 
 ## Tools
 
