@@ -9,7 +9,7 @@ THREADS    ?= 8
 BUILD      := build
 
 .PHONY: all test cases model-test function mutants coverage \
-        synth floorplan pdn place cts route-global route-repair route eco eco-route finish gds views final handoff \
+        synth floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco finish gds views final handoff \
         abstract-cases grt image check floorplan-cases early signoff clean
 
 all: place
@@ -41,7 +41,7 @@ coverage:
 # Physical flow
 # ----------------------------------------------------------------------
 
-synth floorplan pdn place cts route-global route-repair route eco eco-route finish gds views final handoff \
+synth floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco finish gds views final handoff \
 abstract-cases grt image check floorplan-cases:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 

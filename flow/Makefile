@@ -42,7 +42,7 @@ run_gui = cd $(ROOT) && QT_QPA_PLATFORM=offscreen timeout 7200 $(OPENROAD) -no_i
 # Stages
 # ======================================================================
 
-.PHONY: all synth scan floorplan pdn place cts route-global route-repair route eco eco-route finish gds views final \
+.PHONY: all synth scan floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco finish gds views final \
         handoff abstract-cases grt image check floorplan-cases ci flow-ci floorplan-check clean
 
 all: final
@@ -58,6 +58,7 @@ route-repair: $(BUILD)/5_3_route_repair.odb
 route:     $(BUILD)/5_3_route.odb
 eco:       $(BUILD)/5_4_eco.odb
 eco-route: $(BUILD)/5_5_eco_route.odb
+pdn-eco:   $(BUILD)/5_6_pdn_eco.odb
 finish:    $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 final:     gds views
@@ -118,7 +119,12 @@ $(BUILD)/5_5_eco_route.odb: $(BUILD)/5_4_eco.odb $(FLOW)/scripts/eco_route.tcl $
                            $(FLOW)/scripts/extract.tcl $(FLOW)/scripts/rules.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,eco_route,5_5_eco_route)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_5_eco_route.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
+# More M8 straps for the die's feed points, after routing, since signals
+# end at M7
+$(BUILD)/5_6_pdn_eco.odb: $(BUILD)/5_5_eco_route.odb $(FLOW)/scripts/pdn_eco.tcl $(SETTINGS)
+	$(call run_openroad,pdn_eco,5_6_pdn_eco)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_6_pdn_eco.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,finish,6_final)
 
 # ======================================================================

@@ -162,6 +162,11 @@ set short_rail_um          20.0
 # the longest one-sided run of rail.
 set rail_end_dense_um      16.2
 
+# More M8 straps after routing (pdn_eco.tcl), at the kit's M8 spacing from
+# the other net, with the grid's own M8-M9 via
+set pdn_eco_spacing_um     0.040
+set pdn_eco_via            via8_9_1600_400_3_14_114_114
+
 # Rows shorter than this are cut, since a strap of each net must cross
 # every rail segment
 set row_min_width_um       8.0

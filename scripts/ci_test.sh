@@ -22,7 +22,7 @@ signoff_step() {
 # Model and generated cases
 step model_tests python3 -m pytest -q model
 step cases_current bash -c 'python3 model/gen_cases.py --check'
-step def_paths python3 -m pytest -q flow/tests
+step flow_scripts python3 -m pytest -q flow/tests
 
 # Mutants of the detect front and its automaton, which sign-off's draw
 # leaves out (signoff/brisk_pkf.toml gives the reason), and the same run

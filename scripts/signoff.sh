@@ -41,5 +41,11 @@ lane_start own_scripts own_scripts
 step signoff signoff_verdict
 lane_join own_scripts
 
+# Drop from the die's feed points with the specification's SRAM power, on
+# sign-off's instance power of the workload
+POWER_TSV=build/signoff/brisk_pkf/power/instances.tsv
+step ir_feed bash scripts/ir_feed.sh $FLOW/6_final.odb $POWER_TSV
+step ir_feed_bad_input bash scripts/ir_feed_cases.sh $FLOW/6_final.odb $POWER_TSV
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,7 +2,9 @@
 # brisk_pkf.toml: sign-off configuration of the slice
 # ----------------------------------------------------------------------
 
-include  = "signoff/brisk_pkf.limits.toml"
+# The die feeds each rail at points on the M9 straps, never over whole
+# straps (flow/scripts/feed_points.py writes them)
+include  = ["signoff/brisk_pkf.limits.toml", "signoff/brisk_pkf.feed.toml"]
 design   = "design.json"
 
 # About 200,000 cells after the tree and repair: every tool's time-out is

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
-open_stage 5_5_eco_route [list $slow_corner $fast_corner]
+open_stage 5_6_pdn_eco [list $slow_corner $fast_corner]
 
 set block [ord::get_db_block]
 set_parasitics
