@@ -8,7 +8,7 @@ CONFIG     := signoff/brisk_pkf.toml
 THREADS    ?= 8
 BUILD      := build
 
-.PHONY: all test cases model-test function mutants coverage \
+.PHONY: all test cases model-test macro-libs function mutants coverage \
         synth floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco finish gds views final handoff \
         abstract-cases grt image check floorplan-cases early signoff clean
 
@@ -28,13 +28,17 @@ model-test:
 # Function
 # ----------------------------------------------------------------------
 
-function:
+# SRAM views for sign-off, without the kit's placeholder power tables
+macro-libs:
+	$(PYTHON) flow/scripts/macro_libs.py --output $(BUILD)/macro_libs
+
+function: macro-libs
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_function
 
-mutants:
+mutants: macro-libs
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff_mutants
 
-coverage:
+coverage: macro-libs
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff_coverage
 
 # ----------------------------------------------------------------------
@@ -49,7 +53,7 @@ abstract-cases grt image check floorplan-cases:
 region-image unit-cells hold-classes:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 
-early: place
+early: place macro-libs
 	signoff run $(CONFIG) --early $(BUILD)/flow/4_place.odb -j $(THREADS) --out $(BUILD)/signoff_early
 
 # ----------------------------------------------------------------------

@@ -37,6 +37,9 @@ detect_mutants_bad_input() {
 step detect_mutants python3 tests/unit/run_detect_mutants.py --work build/unit_mutants
 step detect_mutants_bad_input detect_mutants_bad_input
 
+# SRAM views that sign-off reads
+step macro_libs python3 flow/scripts/macro_libs.py --output build/macro_libs
+
 # Function, beside the flow: its simulations take about 8 minutes and
 # the quick placement about 14, so that together they take the longer.
 function_lane() {

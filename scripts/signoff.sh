@@ -28,8 +28,10 @@ own_scripts() {
     step gate_bad_inputs bash scripts/gate_bad_inputs.sh $FLOW/6_final.v
 }
 
-# Flow from synthesis to the GDS and the views
+# Flow from synthesis to the GDS and the views, and the SRAM views that
+# sign-off reads
 step flow make -C flow final
+step macro_libs make macro-libs
 
 # Sign-off, with the own scripts beside it on two of the threads
 if [ "$THREADS" -gt 4 ]; then
@@ -40,12 +42,6 @@ fi
 lane_start own_scripts own_scripts
 step signoff signoff_verdict
 lane_join own_scripts
-
-# Drop from the die's feed points with the specification's SRAM power, on
-# sign-off's instance power of the workload
-POWER_TSV=build/signoff/brisk_pkf/power/instances.tsv
-step ir_feed bash scripts/ir_feed.sh $FLOW/6_final.odb $POWER_TSV
-step ir_feed_bad_input bash scripts/ir_feed_cases.sh $FLOW/6_final.odb $POWER_TSV
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -41,17 +41,23 @@ sdc  = ["constraints/brisk_pkf_shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------
 
+# The kit's SRAM views without their placeholder power tables, so that
+# power.macro_mw, the specification's estimate, is each SRAM's whole power
+# (flow/scripts/macro_libs.py, make macro-libs)
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]
+lib   = { typical = "build/macro_libs/fakeram7_256x256.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+lib   = { typical = "build/macro_libs/fakeram_256x128.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+lib   = { typical = "build/macro_libs/fakeregfile_64x64.lib" }
 
 # ----------------------------------------------------------------------
 # Structure
