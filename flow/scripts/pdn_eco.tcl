@@ -157,10 +157,12 @@ set via_half_width [expr {[ord::microns_to_dbu $m9_strap_width_um] / 2}]
 
 # Places of each net's new straps, against the other net's shapes
 proc candidates {net other} {
-    global block height spacing obstructions
+    global block height spacing obstructions report
     set blocking [concat [m8_shapes $other] $obstructions]
+    set own_shapes [m8_shapes $net]
     set own_straps [m8_straps $net]
     set places {}
+    set straddled 0
 
     # Each original strap's x span holds for the rows up to the next one,
     # so straps beside the via keep-out start where the originals do
@@ -182,11 +184,31 @@ proc candidates {net other} {
         }
         set rows [blocked_rows $blocking $span_x0 $span_x1]
         foreach y [strap_places $rows [expr {$previous_top + $spacing}] $y_high] {
-            lappend places [list $span_x0 $y $span_x1 [expr {$y + $height}]]
+            set box [list $span_x0 $y $span_x1 [expr {$y + $height}]]
+            if {[straddles $box $own_shapes]} { incr straddled; continue }
+            lappend places $box
         }
         if {$index < [llength $own_straps]} { set previous_top $y1 }
     }
+    puts $report [format "%s: %d places left out where a shape of the net would cross a strap's edge" \
+        [$net getName] $straddled]
     return $places
+}
+
+# A shape of the strap's own net must lie inside the strap or at least the
+# spacing away from it: one that crosses its edge leaves steps and notches
+# shorter than the kit's M8 minimum (M8.L.1, M8.S.1)
+proc straddles {box shapes} {
+    global spacing
+    lassign $box x0 y0 x1 y1
+    foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx1 + $spacing <= $x0 || $sx0 - $spacing >= $x1} continue
+        if {$sy1 + $spacing <= $y0 || $sy0 - $spacing >= $y1} continue
+        if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 >= $y0 && $sy1 <= $y1} continue
+        return 1
+    }
+    return 0
 }
 
 proc conflicts {box boxes} {
