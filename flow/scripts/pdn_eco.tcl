@@ -185,7 +185,7 @@ proc candidates {net other} {
         set rows [blocked_rows $blocking $span_x0 $span_x1]
         foreach y [strap_places $rows [expr {$previous_top + $spacing}] $y_high] {
             set box [list $span_x0 $y $span_x1 [expr {$y + $height}]]
-            if {[straddles $box $own_shapes]} { incr straddled; continue }
+            if {[conflicts $box $own_shapes 1]} { incr straddled; continue }
             lappend places $box
         }
         if {$index < [llength $own_straps]} { set previous_top $y1 }
@@ -195,29 +195,17 @@ proc candidates {net other} {
     return $places
 }
 
-# A shape of the strap's own net must lie inside the strap or at least the
-# spacing away from it: one that crosses its edge leaves steps and notches
-# shorter than the kit's M8 minimum (M8.L.1, M8.S.1)
-proc straddles {box shapes} {
-    global spacing
-    lassign $box x0 y0 x1 y1
-    foreach shape $shapes {
-        lassign $shape sx0 sy0 sx1 sy1
-        if {$sx1 + $spacing <= $x0 || $sx0 - $spacing >= $x1} continue
-        if {$sy1 + $spacing <= $y0 || $sy0 - $spacing >= $y1} continue
-        if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 >= $y0 && $sy1 <= $y1} continue
-        return 1
-    }
-    return 0
-}
-
-proc conflicts {box boxes} {
+# Shapes within spacing of a box. A shape of the strap's own net may lie
+# inside it, but one that crosses its edge leaves steps and notches shorter
+# than the kit's M8 minimum (M8.L.1, M8.S.1).
+proc conflicts {box boxes {inside_ok 0}} {
     global spacing
     lassign $box x0 y0 x1 y1
     foreach other $boxes {
         lassign $other ox0 oy0 ox1 oy1
         if {$ox1 + $spacing <= $x0 || $ox0 - $spacing >= $x1} continue
         if {$oy1 + $spacing <= $y0 || $oy0 - $spacing >= $y1} continue
+        if {$inside_ok && $ox0 >= $x0 && $ox1 <= $x1 && $oy0 >= $y0 && $oy1 <= $y1} continue
         return 1
     }
     return 0
