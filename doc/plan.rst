@@ -658,6 +658,22 @@ clock pin transition                           at most 60 ps   sign-off's clock 
 scan links between gate branches               at most 1,500   hold buffers on shift paths
 =============================================  ==============  ====================================
 
+Run 17's rule report measured the tree against this budget on the final
+database with the flow's SPEF, as given in the following table.
+
+=============================================  ==============  ====================================
+item                                           budget          run 17 at SS
+=============================================  ==============  ====================================
+mean register insertion                        at most 600 ps  546.1 ps (34,201 register pins)
+register clock pins, latest minus earliest     at most 170 ps  144.4 ps (462.9 to 607.3 ps)
+SRAM clock pins against the register mean      within 10 ps    517.9 ps mean, 28.2 ps early
+=============================================  ==============  ====================================
+
+The SRAM clock pins sit 28.2 ps ahead of the register mean on the routed
+database, outside the balancing tolerance, which the tree stage meets on the
+placement estimate. The cause of the drift after routing was not looked into.
+Sign-off's hold and setup pass at every corner with it (run 17).
+
 10 Floorplan
 ============
 
@@ -734,6 +750,32 @@ land between reserved tracks, with a jog where a strap's position would put
 them on one. The supply is fed at points on the M9 straps every 40 um per rail,
 the die's bump pitch as taken here, not over whole straps.
 
+The grid's figures are given in the following table. Sign-off's IR
+analysis feeds each rail at its points (one for each bump of the rail at 40
+um in x and y, on the nearest M9 strap of the rail, none over the via
+keep-out), which flow/scripts/feed_points.py writes into the sign-off
+configuration.
+
+==========================  ====================================================
+item                        value
+==========================  ====================================================
+M9 straps                   1.6 um wide, 5.4 um pitch per rail, VDD and VSS
+                            2.7 um apart, 60 per rail, north-south
+M8 straps, power grid       0.4 um wide, 10.8 um pitch per rail, 25 per rail
+M8 straps, PDN ECO          0.4 um wide, in every band that the other rail's
+                            stack pads leave free, 43 VDD and 43 VSS (run 17)
+rails                       M1 and M2, 0.018 um, tied to every second strap of
+                            their net and to every strap within 16.2 um of an end
+feed points                 52 VDD and 54 VSS
+==========================  ====================================================
+
+With only the grid's own M8 straps, the feed points left a static drop of
+2.11% on VDD and 2.10% on VSS on run 16's final database (the project's
+PDNSim script of commit 594445e, with the specification's SRAM power),
+because current crosses between the M9 straps of a rail on the thin M8
+straps. Signals end at M7, so the PDN ECO stage adds M8 straps after
+routing. Run 17's sign-off, fed at the same points, gave 1.84% on VDD and 1.82% on VSS (12.9 and 12.7 mV, at clock delay cells near the north edge).
+
 10.5 Manufacturability rules
 ----------------------------
 
@@ -779,8 +821,12 @@ script.
 ----------------------
 
 SRAM power is estimated at 4 mW per 256x256, 2 mW per 256x128 and 0.6 mW per
-64x64 macro, which gives 5 x 4 + 2 + 8 x 0.6 = 26.8 mW. Logic power is
-estimated on the sustained workload run, and the figure is in the run records.
+64x64 macro, which gives 5 x 4 + 2 + 8 x 0.6 = 26.8 mW. The kit's SRAM views
+carry placeholder power tables (about 6 mW for a 64x64 regfile on the
+workload), and sign-off adds its macro estimates to whatever the views state,
+so sign-off reads copies of the views without those tables, written at run
+time by ``flow/scripts/macro_libs.py``. Logic power is estimated on the
+sustained workload run, and the figure is in the run records.
 Static IR drop must stay within 2% of the supply on each rail, with the supply
 fed at points every 40 um per rail on the M9 straps, about 30 points per rail
 over the block. The 2% is the block's share below its feed points, and the

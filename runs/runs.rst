@@ -10,7 +10,8 @@ run 13's commit is 813f4c7 with four later flow commits applied in its clone, an
 dfe7a35 to the ECO swaps with the ECO route and final stages of 63850fb. Run 14's hold column is
 at FF; at SS it missed by 2.2 ps on one endpoint. Run 16's is 9b40537 to the ECO swaps with the ECO
 route of 7267432, with its sign-off at 0007b42; its figures are sign-off's, and its verdict is
-SIGNOFF PASS.
+SIGNOFF PASS. Run 17 is run 16's layout to the ECO route with the PDN ECO, final stage and
+sign-off of 72dcbc8, with the die's feed points in the IR analysis.
 
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overflow  DRC      cells, area               hold buffers
@@ -30,6 +31,7 @@ run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overfl
 13   813f4c7+4      5          sign-off run   -2.0      -2.0      -15.3   144       0        156,241 placed            11,300 tree, 5,237 route
 14   dfe7a35+3      5          sign-off run   +5.4      0.0       +2.1    143       0        156,483 placed            7,746 tree, 5,591 route, 24 ECO
 16   9b40537+3      5          sign-off run   +6.3      0.0       +2.4    1         0        156,483 placed            9,010 tree, 4,567 route, 257 ECO
+17   72dcbc8        5          release run    +6.3      0.0       +2.4    1         0        156,483 placed            run 16's, no new buffer
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:
@@ -72,6 +74,8 @@ Records:
 * r16_release.rst: the whole flow with run 14's fixes (scan links around
   the keep-out, rail ends tied to every strap, the port-path hold margin)
   and the ECO route's setup round and full new route after DRT-1231.
+* r17_release.rst: the IR drop from the die's feed points, the SRAM power
+  as specified, the PDN ECO stage's M8 straps and the release run.
 
 RTL changes after the freeze
 ============================

@@ -11,7 +11,7 @@ brisk_pkf,exceptions,14
 brisk_pkf,hold_slack_ns,0.002383
 brisk_pkf,max_delays_ns,10.909
 brisk_pkf,period_ns,0.909
-brisk_pkf,power_mw,109.598
+brisk_pkf,power_mw,55.9743
 brisk_pkf,setup_slack_ns,0.006298
 brisk_pkf,synth_cells,153962
 brisk_pkf,timed_endpoints,142150
