@@ -205,6 +205,14 @@ set macro_balance_passes        5
 set chain_search_rows           80
 set chain_max_move_um           25
 
+# Placement: the most loads a signal net keeps after repair_design, set
+# in the placement session alone (the SDC sets no fanout limit). Runs 16
+# and 18 left a ring select bit of the background finalizer on one BUFx10
+# with 105 loads, and the ring bank's select_read_2 on one BUFx5 with 37
+# on the worst setup path. Wires that long change their slew by a fifth
+# from one route to the next.
+set max_fanout              32
+
 set setup_margin_ps         5
 set hold_margin_ps          5
 set hold_buffer_percent     30
@@ -214,7 +222,13 @@ set repair_max_passes       4
 # parasitics of the final clock-trunk guides
 set route_hold_margin_ps             10
 set route_macro_hold_uncertainty_ps  38
-set route_slew_margin_percent        10
+# The ECO route routes every net again after its slew check, so that check
+# judges wires that are then replaced. In run 17 a load pin of the ring
+# select read 0.252 ns at FF on the first route and 0.314 ns on the final
+# one, and run 18 (the same placement, routed again) reached 0.349 ns. The
+# slew margins before the first route and in the ECO route are held at 20%
+# and 25% of the limit (64 and 80 ps) to cover that change.
+set route_slew_margin_percent        20
 # Nets whose wire takes a load over the derated slew limit are split into
 # groups of loads, each behind its own buffer (rules.tcl, split_slow_nets).
 set max_transition_ps                320
@@ -231,7 +245,7 @@ set route_cap_margin_percent         10
 # between the flow's timing and sign-off's.
 set eco_setup_margin_ps      5
 set eco_hold_margin_ps       8
-set eco_slew_margin_percent  10
+set eco_slew_margin_percent  25
 set eco_cap_margin_percent   10
 # Hold buffers of the ECO route (eco_route.tcl) go in front of endpoints
 # under this margin on the extracted route, where the flow's hold equalled

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
-open_stage 5_6_pdn_eco [list $slow_corner $fast_corner]
+open_stage 5_6_pdn_eco $corners
 
 set block [ord::get_db_block]
 set_parasitics
@@ -51,7 +51,7 @@ write_sdc -no_timestamp $build_dir/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner [list $slow_corner $fast_corner] {
+foreach corner $corners {
     read_spef -corner $corner $build_dir/6_final.spef
 }
 
@@ -61,7 +61,22 @@ foreach corner [list $slow_corner $fast_corner] {
 
 write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
 
-write_timing_summary $report_dir/6_final_summary.txt [list $slow_corner $fast_corner]
+write_timing_summary $report_dir/6_final_summary.txt $corners
+
+# Worst slew at each corner
+# The ECO route routes every net again after its own slew check, so this
+# is the first look at the final wires; sign-off reads the same figures.
+set summary [open $report_dir/6_final_summary.txt a]
+foreach corner $corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -scenes $corner
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+\s+\((?:MET|VIOLATED)\)} $text -> pin slew]} {
+        error "no slew figure at $corner in:\n$text"
+    }
+    puts $summary [format "%-28s %10s ps  %s" "worst slew at $corner" $slew $pin]
+}
+close $summary
 puts [exec cat $report_dir/6_final_summary.txt]
 
 sta::redirect_file_begin $report_dir/6_final_timing.txt

@@ -95,6 +95,7 @@ if {$removed != [llength $channel_boxes]} { error "removed $removed of [llength 
 # is repaired, so that the enable gets its buffer tree for shift.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
