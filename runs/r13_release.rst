@@ -10,7 +10,7 @@ Run 13: make signoff with closure fixes
 ======
 
 Run 13 is a whole ``make signoff SIGNOFF_ARGS=--record`` with THREADS=14 in a
-clean clone of commit 813f4c7 under /var/cache, with an empty build folder.
+clean clone of commit 813f4c7, with an empty build folder.
 Two faults stopped it at the clock tree and one at the GDS, and it was
 continued in the same clone with four later commits of main applied
 (d45f520, 9b18f14, befe0b7 and 631b43d, as b6c7107, ebdc5d1, 7cc87e4 and

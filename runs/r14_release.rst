@@ -6,7 +6,7 @@ Run 14: make signoff with the ECO route stage
 ==========
 
 Run 14 is a whole ``make signoff SIGNOFF_ARGS=--record`` with THREADS=14 in
-a clean clone of commit dfe7a35 under /var/cache, with an empty build
+a clean clone of commit dfe7a35, with an empty build
 folder. It carries the fixes that run 13's sign-off called for (the record
 of run 13, section 6):
 

@@ -21,8 +21,8 @@ SRAM views without the kit's power tables          af9d397  sign-off added them 
 no new strap across a stack pad's edge             8b61abd  13 M8 markers in the first sign-off
 =================================================  =======  ===========================================
 
-Run 17 is ``make signoff`` with THREADS=14 in a clone of 594445e under
-/var/cache. Its stages up to the ECO route are run 16's databases, copied
+Run 17 is ``make signoff`` with THREADS=14 in a clone of 594445e.
+Its stages up to the ECO route are run 16's databases, copied
 into its build folder with their dates set in stage order: the commits
 since run 16 change the inputs of those stages only in two settings that
 the new PDN ECO stage alone reads (settings.tcl), so they would rebuild
