@@ -817,7 +817,35 @@ clocks, and ``pclk`` uses 300 ps for setup. LVT cells are unrestricted, and
 SLVT cells are held to at most 35% of cells, measured by the project's own
 script.
 
-11.2 Power and IR drop
+11.2 Layout margins
+-------------------
+
+The flow's repairs aim inside the sign-off limits, so that a second route of
+the same placement still meets them. Two whole runs of one placement (runs 16
+and 18) ended 1.3 ps apart in setup at SS and 0.5 ps apart in hold at FF, and
+their first routes 1.7 and 1.4 ps apart. Slew moves much more, because the ECO
+route routes every net again after its own slew check. On a 75-load ring
+select net of run 17, one load pin read 252 ps at FF on the first route and
+314 ps on the final one, and run 18's worst pin reached 349 ps against the
+320 ps limit. The margins in the following table are held for that.
+
+=========================  ========================  =====================================
+margin                     value                     where
+=========================  ========================  =====================================
+fanout of a signal net     at most 32 loads          repair at placement
+slew                       20% of 320 ps (256 ps)    repair before the first route
+slew                       25% of 320 ps (240 ps)    ECO route, SS and FF
+setup                      10 ps at SS               ECO route
+hold                       5 ps, 10 ps from ports    ECO route, FF and SS
+=========================  ========================  =====================================
+
+The fanout limit keeps a select's wires short, which is what makes its slew
+depend on the route. The setup and hold margins are several times the
+route-to-route change. The slew margin covers the 62 ps change seen on one
+net, and the final stage reports the worst slew at SS, TT and FF on the final
+wires.
+
+11.3 Power and IR drop
 ----------------------
 
 SRAM power is estimated at 4 mW per 256x256, 2 mW per 256x128 and 0.6 mW per

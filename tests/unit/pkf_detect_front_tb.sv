@@ -147,6 +147,8 @@ module pkf_detect_front_tb #(
     map_grant <= map_request && (request_wait >= 3 || $urandom_range(0, 1) == 0);
   end
 
+  // The map port is reset with the core, so a request seen before or during
+  // reset never returns a word after it.
   always @(posedge clk) begin
     if (map_request && !map_grant) begin
       request_wait <= request_wait + 1;
@@ -154,14 +156,14 @@ module pkf_detect_front_tb #(
     else begin
       request_wait <= 0;
     end
-    return_valid[0]   <= map_request && map_grant;
+    return_valid[0]   <= rst_n && map_request && map_grant;
     return_address[0] <= map_address;
     for (int k = 1; k < 3; k++) begin
-      return_valid[k]   <= return_valid[k-1];
+      return_valid[k]   <= rst_n && return_valid[k-1];
       return_address[k] <= return_address[k-1];
     end
-    map_data_valid <= return_valid[2];
-    if (return_valid[2]) begin
+    map_data_valid <= rst_n && return_valid[2];
+    if (rst_n && return_valid[2]) begin
       map_data <= map_word[return_address[2][7:6]][return_address[2][5:0]];
       map_reads <= map_reads + 1;
     end
