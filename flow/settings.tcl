@@ -212,6 +212,11 @@ set chain_max_move_um           25
 # on the worst setup path. Wires that long change their slew by a fifth
 # from one route to the next.
 set max_fanout              32
+# The fanout repair builds its trees from the smallest buffer it may use.
+# With BUFx2 at 32 loads (about 200 ps of slew at SS) placement setup fell
+# from -17 to -148 ps in the first attempt, so the three smallest buffers
+# are held back while the placement is repaired.
+set fanout_dont_use         {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7*}
 
 set setup_margin_ps         5
 set hold_margin_ps          5

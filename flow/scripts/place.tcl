@@ -96,7 +96,9 @@ if {$removed != [llength $channel_boxes]} { error "removed $removed of [llength 
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $max_fanout [current_design]
+set_dont_use $fanout_dont_use
 repair_design
+unset_dont_use $fanout_dont_use
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
