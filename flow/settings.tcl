@@ -265,11 +265,9 @@ set eco_route_port_hold_margin_ps 10
 # Setup in the ECO route: endpoints under this margin at SS after the ECO
 # stage's swaps get a stronger driver on their path's slowest stage, and an
 # SLVT endpoint flop, in up to this many rounds. The flow's extracted setup
-# equalled sign-off's at SS in run 14 (+5.4 ps in both). Run 19's route
-# repair left -122 ps at SS (run 16: -65 ps) behind the fanout trees, so
-# the rounds go on while they still change cells, up to twelve.
+# equalled sign-off's at SS in run 14 (+5.4 ps in both).
 set eco_route_setup_margin_ps 10
-set eco_route_setup_rounds    12
+set eco_route_setup_rounds    4
 # Cells within this distance east or west of a changed cell (and one row
 # north or south) have their nets routed again in the ECO route
 set eco_route_neighbour_x_um  3.0
