@@ -11,7 +11,9 @@ dfe7a35 to the ECO swaps with the ECO route and final stages of 63850fb. Run 14'
 at FF; at SS it missed by 2.2 ps on one endpoint. Run 16's is 9b40537 to the ECO swaps with the ECO
 route of 7267432, with its sign-off at 0007b42; its figures are sign-off's, and its verdict is
 SIGNOFF PASS. Run 17 is run 16's layout to the ECO route with the PDN ECO, final stage and
-sign-off of 72dcbc8, with the die's feed points in the IR analysis.
+sign-off of 72dcbc8, with the die's feed points in the IR analysis. Run 18 is a whole make signoff
+of 4d84505 from a clean clone, whose figures are the flow's final ones and whose verdict is SIGNOFF
+FAIL on slew. Run 19 is a whole make signoff of 9e62dec from a clean clone with the release bars.
 
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overflow  DRC      cells, area               hold buffers
@@ -32,6 +34,8 @@ run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overfl
 14   dfe7a35+3      5          sign-off run   +5.4      0.0       +2.1    143       0        156,483 placed            7,746 tree, 5,591 route, 24 ECO
 16   9b40537+3      5          sign-off run   +6.3      0.0       +2.4    1         0        156,483 placed            9,010 tree, 4,567 route, 257 ECO
 17   72dcbc8        5          release run    +6.3      0.0       +2.4    1         0        156,483 placed            run 16's, no new buffer
+18   4d84505        5          sign-off run   +7.6      \-        +2.9    \-        0        156,483 placed            \-
+19   9e62dec        5          routed, GDS    -27.9     -56.3     +2.7    3         0        156,327 placed            8,967 tree, 5,934 route, 282 ECO
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:
@@ -76,6 +80,12 @@ Records:
   and the ECO route's setup round and full new route after DRT-1231.
 * r17_release.rst: the IR drop from the die's feed points, the SRAM power
   as specified, the PDN ECO stage's M8 straps and the release run.
+* r17_trunk_probe.rst: the classes of run 17's trunk shapes below M6 and a
+  scripted M7 bridge for each M5 jog on its routed database.
+* r18_clean_checkout.rst: release 1.0 from a clean checkout, SIGNOFF FAIL on
+  slew, and its cause.
+* r19_release.rst: release 1.1, the whole make signoff from a clean clone
+  with the fanout limit and the slew margins.
 
 RTL changes after the freeze
 ============================

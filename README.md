@@ -22,67 +22,69 @@ listed in runs/runs.rst, with a record for each.
 
 ## Status
 
-The block is signed off, and release 1.0 is tagged: run 17 (runs/r17_release.rst) gave `SIGNOFF
-PASS brisk_pkf: 29 passed` with the release bars (`signoff run --release`; not applicable: frozen,
-antenna, rebuilt, levels, faults), on the final database of run 16's layout with the PDN ECO stage,
-at commit 72dcbc8. The lock check compared the locked files and passed. Setup and hold are met at
-every corner in both modes, the static drop from the die's 40 um feed points is 1.84% on VDD and
-1.82% on VSS, and DRC, LVS and the routing check are clean.
+Release 1.0 (commit 4d84505) is not reproduced by a clean checkout. Its verdict, SIGNOFF PASS with
+the release bars in run 17, came from run 16's databases, reused up to the ECO route. A whole `make
+signoff` of 4d84505 from a clean clone (run 18, runs/r18_clean_checkout.rst) gave SIGNOFF FAIL on
+slew: 26 pins over the 0.32 ns limit at SS and 42 at FF (worst 0.349 ns), all on nets that fan the
+background finalizer's ring select bits out to its threshold muxes. The flow's extraction and views
+give sign-off's figures exactly. The cause is that the ECO route judged slew on the first route's
+wires and then routed every net again, and that a 105-load select on one buffer changes its slew by
+a fifth from one route to the next.
 
-Run 16's sign-off fed the IR analysis over the whole M9 straps, which the plan rules out, and
-counted the kit's placeholder SRAM power on top of the specification's estimates. With the feed
-points its drop was 2.11% (SRAM power as specified); run 17 adds M8 straps after routing and reads
-the SRAM views without their power tables (runs/r17_release.rst, sections 2 and 3).
-
-Of the project's own scripts, scan shift, reset simulation and the gate-level bad inputs pass; the
-rule report fails on its clock-trunk item (below).
+Release 1.1 is not made. Commit 9e62dec limits signal nets to 32 loads at placement, holds slew
+margins of 20% and 25% of the limit before the first route and in the ECO route, and times the final
+stage at SS, TT and FF (doc/plan.rst, section 11.2). Run 19 (runs/r19_release.rst), its whole `make
+signoff` with the release bars from a clean clone with an empty build folder, fixed the slew: the
+final stage reads a worst slew of 0.315 ns at SS (a clock gate's output) and 0.230 ns at TT and FF,
+against run 18's 0.337, 0.334 and 0.349 ns. It missed setup at SS by 27.9 ps on three endpoints of
+one ring bank side's accumulator, behind the select register `select_read_2`, whose fanout tree
+adds a buffer level, and 113 ps of skew between two gated clock branches (runs/r19_release.rst,
+sections 3 and 4). Run 19's sign-off was still running when this README was written, and its
+setup at SS must fail on those endpoints. Release 1.0 therefore stays the last release, with the
+reservation above.
 
 Closed:
 - Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5 (run 13).
 - Specification, interface description and review table with the plan review (R1 to R9) and the
   second review (C1 to C6); the plan brought to the fixed outline, with the placed size by unit,
-  the clock tree budget against run 17 and the grid's figures (doc/plan.rst, sections 1.1, 9.5,
-  10.4 and 11.2).
+  the clock tree budget against run 17, the layout margins and the grid's figures (doc/plan.rst,
+  sections 1.1, 9.5, 10.4, 11.2 and 11.3).
+- Slew at every corner on a whole run from a clean checkout (run 19, flow's final stage, whose
+  extraction and views give sign-off's figures exactly on run 17's database).
 - Bit-exact Python model with its own tests, and eleven generated cases in tests/cases.
 - RTL of every unit, and the self-checking testbench with twelve runs. Sign-off's lock, design,
   bench, coverage and mutant checks pass. The detect front, which sign-off's mutant draw leaves out
   because of a tool fault (tried again under signoff 1.6d, same fault), is mutated by the project's
-  own check: 29 of 30 caught.
-- Slack, slew and capacitance, clocks and port skew, DRC, LVS, routing, IR and power (run 17).
+  own check: 29 of 30 caught with each of draw seeds 1 and 2, and both survivors and two further
+  hand-built mutants are shown equivalent (tests/unit/README.rst).
 - The outline fixed at RTL freeze at 325.134 x 271.080 um (88,137 um2), held by the floorplan check.
 - Full scan with 16 chains, ordered by clock-gate branch and leaf; the clock tree balanced by branch
   and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6 and M7.
-- The hand-off to die integration built by `make handoff` from run 17's final database
-  (doc/integration.rst).
 
 Open (signoff/pending holds the rule report's rows):
-- Rule report: 209 clock-trunk shapes below M6 beyond pin access (runs 16 and 17; best 155 in run
-  14), all short: of the 200 listed, 164 under 0.2 um (M5 jogs where the router moves an M6 trunk
-  wire to another track) and the longest 1.872 um (a pin-access wire just past the report's 1.0
-  um). Three attempts on the trunk layers are behind it (signoff/pending). Its low-trunk-wire
-  bad-input case cannot show a failure while the item fails.
+- Setup at SS in run 19: -27.9 ps (above). The next step is the select register copied in the RTL,
+  so that each copy drives its share of the accumulator's AND gates without a tree, and the side's
+  two gated branches balanced against each other; either needs a whole run.
+- Clock insertion spread of `clk` at SS in run 19: 171.8 ps against the plan's 170 ps (rule
+  report's skew item, which does not bound it).
+- Rule report: 161 clock-trunk shapes below M6 beyond pin access in run 19, 209 in run 17 (best 155
+  in run 14). Four attempts are behind it (signoff/pending). A fourth attempt, a scripted M7 bridge for each M5 jog on the
+  routed database, took run 17's 209 to 84 with the router's checker clean on the edited windows
+  (runs/r17_trunk_probe.rst). It is a probe, not yet a flow stage, and it leaves the low detours
+  and the pin-access wires that link two to four sinks of one net. The low-trunk-wire bad-input
+  case cannot show a failure while the item fails.
+- `make handoff` ends with an error after writing every view, because the rule report fails. The
+  hand-off described in doc/integration.rst is release 1.0's, from run 17; it was not rebuilt from
+  run 19, which made no release.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged v1.0. Its figures come from run 17: the layout of run 16 (a whole
-flow from a clean clone of 9b40537, with the ECO route of 7267432) carried through the PDN ECO and
-final stages of 72dcbc8, its record run (`signoff run --record --only power,ir`) and its release run
-(`signoff run --release`, SIGNOFF PASS, 29 passed) at 72dcbc8. The commits after 72dcbc8 up to the
-tag change documents, the pending list and runs/signoff.csv only.
+Each release is named by its commit; the landed history carries no tag.
 
-Signed off: function (bench, coverage, mutants, equivalence, gate-level simulation), structure and
-crossings, timing in both modes at SS, TT and FF with extracted parasitics, electrical rules,
-clocks and port skew, the grid, IR drop from the die's feed points, power (55.97 mW at TT on the
-workload with the specification's SRAM estimates), placement, DRC, LVS and routing.
-
-Open: the rule report's 209 clock-trunk shapes below M6 beyond pin access, above. The die's router
-sees only the LEF abstract, which obstructs M1 to M5, so they do not change what the die may
-route over the block.
-
-The hand-off (GDS, LEF abstract, Liberty abstract per corner, netlist, SPEF per corner, SDC per
-mode, pin order, rule report, abstract check and manifest) is built by `make handoff` from the
-final database; doc/integration.rst describes it, and doc/brisk_pkf_pins.csv is run 17's pin
-order.
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | 4d84505 (design at 72dcbc8) | 17 | SIGNOFF PASS with the release bars (29 passed), but on run 16's databases reused up to the ECO route. A clean checkout of 4d84505 (run 18) gave SIGNOFF FAIL on slew. |
+| 1.1, not made | 9e62dec | 19 | Whole run from a clean clone with the release bars. Slew fixed (0.315 ns at SS, 0.230 ns at TT and FF, flow's final stage); setup at SS -27.9 ps, so sign-off fails. |
 
 ## Targets and results
 
@@ -90,7 +92,9 @@ Each row gives the latest measured result of a target, with the run and commit t
 Timing, slew, IR and power figures are sign-off's on run 17's extracted final database, the rule
 report's figures the project's own script's on the same database, unless the row says otherwise;
 runs/runs.rst lists every run. Commit 72dcbc8 stands for run 17: run 16's stages to the ECO route
-(9b40537 and 7267432), with the PDN ECO, final stage and sign-off of 72dcbc8.
+(9b40537 and 7267432), with the PDN ECO, final stage and sign-off of 72dcbc8. These are release
+1.0's figures, which a clean checkout did not reproduce (run 18). Rows marked run 19 give that run's
+figures from the flow's final stage and the rule report, on commit 9e62dec.
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
@@ -100,14 +104,14 @@ runs/runs.rst lists every run. Commit 72dcbc8 stands for run 17: run 16's stages
 | synthesized logic cells | at most 150,000 | 146,046 (size check) | run 13 | 813f4c7 |
 | outline | die area at most 88,200 um2 | 325.134 x 271.080 um, 88,137 um2 | run 13 | 813f4c7 |
 | placed cells | about 50,000 planned | 156,483 (doc/plan.rst, section 1.1: 156,241 in run 13) | runs 14 and 16 | dfe7a35, 9b40537 |
-| setup WNS at SS 0.63 V 100 C, func | slack at least 0 | +6.3 ps | run 17 | 72dcbc8 |
+| setup WNS at SS 0.63 V 100 C, func | slack at least 0 | +6.3 ps; -27.9 ps in run 19 | runs 17, 19 | 72dcbc8, 9e62dec |
 | setup WNS at TT, FF, func | slack at least 0 | +136.1, +196.4 ps | run 17 | 72dcbc8 |
 | hold WNS at FF, TT, SS, func | slack at least 0 | +2.4, +7.2, +11.5 ps | run 17 | 72dcbc8 |
 | hold WNS in shift | slack at least 0 | +2.4, +7.2, +11.5 ps_SHIFT | run 17 | 72dcbc8 |
-| slew, capacitance | 0.32 ns, Liberty limits | none over (worst 0.315 ns at SS) | run 17 | 72dcbc8 |
+| slew, capacitance | 0.32 ns, Liberty limits | none over (worst 0.315 ns at SS); run 18: 26 pins over at SS, worst 0.349 ns at FF; run 19: 0.315 ns at SS, 0.230 ns at TT and FF | runs 17, 18, 19 | 72dcbc8, 4d84505, 9e62dec |
 | port skew from the mean arrival | at most 45.45 ps | 30.3 ps at SS | run 17 | 72dcbc8 |
 | clock pin transition | at most 60 ps | 57.0 ps at TT | run 17 | 72dcbc8 |
-| clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 462.9, 546.1, 607.3 ps; spread 144.4 ps | run 17, rule report | 72dcbc8 |
+| clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 462.9, 546.1, 607.3 ps; spread 144.4 ps; run 19: 457.4, 544.6, 629.1 ps, spread 171.8 ps | runs 17, 19, rule report | 72dcbc8, 9e62dec |
 | hold buffers | reported | 9,010 at the tree (repair's message), 4,567 in the route repair, 257 in the ECO route | run 16 | 9b40537+3 |
 | global route overflow | none before detailed route | 1 (M2) | run 16 | 9b40537 |
 | router violations | none | 0 after the first route and after the ECO route | run 16 | 9b40537+3 |
@@ -118,10 +122,10 @@ runs/runs.rst lists every run. Commit 72dcbc8 stands for run 17: run 16's stages
 | power on the workload | reported, SRAMs at 26.8 mW | 55.97 mW at TT | run 17 | 72dcbc8 |
 | SLVT share | at most 35% | 8.9% | run 17, rule report | 72dcbc8 |
 | utilization, final | reported | 51.7% | run 17, rule report | 72dcbc8 |
-| clock trunk below M6 beyond pin access | none | 209 shapes on 2,677 trunk nets, all under 1.9 um | run 17, rule report | 72dcbc8 |
+| clock trunk below M6 beyond pin access | none | 209 shapes on 2,677 trunk nets, all under 1.9 um; 161 on 2,645 in run 19 | runs 17, 19, rule report | 72dcbc8, 9e62dec |
 | padding, reserved tracks | no violation | none, none | run 17, rule report | 72dcbc8 |
 | scan shift, reset simulation | pass | pass, pass | run 17 | 72dcbc8 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed) | run 17 | 72dcbc8 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed) on reused databases; SIGNOFF FAIL on slew from a clean checkout (run 18) | runs 17, 18 | 72dcbc8, 4d84505 |
 
 ## Tools
 
@@ -138,8 +142,8 @@ nothing, writes the SRAM views that sign-off reads, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through a quick placement in build/ci_flow, runs
 `signoff run --early` on that database, runs the floorplan check and shows it failing on seven bad
 inputs, and ends with a line `N passed, N failed`. The pytest step also tests the feed-point and SRAM
-view generators against bad inputs. CI aims at 20 minutes: a clean clone of af9d397 took 1,276 s
-with 4 threads while a flow stage ran beside it, and one of cef6f5a 1,083 s on an idle machine. The
+view generators against bad inputs. CI aims at 20 minutes: a clean clone of 9e62dec took about 1,300 s
+with 4 threads while run 19's placement ran beside it, and one of cef6f5a 1,083 s on an idle machine. The
 simulations (about 9 minutes) and the quick placement (about 14) run side by side and take most of
 it; the quick placement leaves out the timing-driven passes, so its timing is not the flow's.
 
