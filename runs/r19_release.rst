@@ -139,6 +139,17 @@ that each copy drives its share of the 64 AND gates without a tree (which
 is buffering the select where it is made), and the two gated branches of a
 side balanced against each other. A whole run is needed for either.
 
+A timing probe on the final database (one session at SS, the flow's SPEF,
+the cell replaced in place without legalization or a new route) gives the
+launch flop's share. With ``select_read_2_reg`` as SDFHx2, SDFHx3 and
+SDFHx4 in SLVT, ``running_word[62]`` reads -5.6, -5.4 and +7.5 ps, and the
+total negative slack is 0 with SDFHx4. The ECO route's setup round gives a
+stronger master only to the stage with the longest delay on each path, and
+where that stage has none (OA222x2 is the largest OA222) the round stops,
+although the flop on the same path could still grow. Taking the slowest
+stage that has a stronger master is the change to the ECO route that
+follows, to be judged in the next whole run.
+
 5. Rule report and clock tree
 =============================
 
