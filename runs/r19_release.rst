@@ -145,8 +145,10 @@ launch flop's share. With ``select_read_2_reg`` as SDFHx2, SDFHx3 and
 SDFHx4 in SLVT, ``running_word[62]`` reads -5.6, -5.4 and +7.5 ps, and the
 total negative slack is 0 with SDFHx4. The ECO route's setup round gives a
 stronger master only to the stage with the longest delay on each path, and
-where that stage has none (OA222x2 is the largest OA222) the round stops,
-although the flop on the same path could still grow. Taking the slowest
+its second round found none for the stages it picked, so the loop stopped.
+On the final path the two longest stages are the launch flop (103.5 ps)
+and OA222x2 (100.2 ps), the only OA222 of the kit; which of them the round
+picked on the first route's wires was not read from its report. Taking the slowest
 stage that has a stronger master is the change to the ECO route that
 follows, to be judged in the next whole run.
 

@@ -65,9 +65,9 @@ Open (signoff/pending holds the rule report's rows):
 - Setup at SS in run 19: -27.9 ps (above). The next step is the select register copied in the RTL,
   so that each copy drives its share of the accumulator's AND gates without a tree, and the side's
   two gated branches balanced against each other; either needs a whole run. A timing probe with the
-  launch flop as SDFHx4 in place reads +7.5 ps and no negative slack, and the ECO route's setup
-  round, which only upsizes each path's slowest stage, stopped where that stage (OA222x2) had no
-  stronger master (runs/r19_release.rst, section 4).
+  launch flop as SDFHx4 in place reads +7.5 ps and no negative slack. The ECO route's setup round,
+  which only upsizes each path's slowest stage, stopped when it found no stronger master for the
+  stages it picked (runs/r19_release.rst, section 4).
 - Clock insertion spread of `clk` at SS in run 19: 171.8 ps against the plan's 170 ps (rule
   report's skew item, which does not bound it).
 - Rule report: 161 clock-trunk shapes below M6 beyond pin access in run 19, 209 in run 17 (best 155
