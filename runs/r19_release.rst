@@ -175,8 +175,7 @@ skew item does not bound.
 ===================
 
 The figures of run 17 and run 18 are sign-off's, those of run 19 the
-final stage's and the rule report's, since its sign-off had not ended when
-this record was written. The flow's extraction gives sign-off's slew and
+final stage's and the rule report's, with DRC from its sign-off (section 7). The flow's extraction gives sign-off's slew and
 slack figures on run 17's database (the record of run 18, section 2).
 
 ==============================  ==============  ==============  ==============
@@ -189,16 +188,49 @@ setup WNS at SS                 +6.3 ps         pass            -27.9 ps
 hold WNS at FF                  +2.4 ps         pass            +2.7 ps
 trunk shapes below M6, beyond   209             221             161
 router violations after ECO     0               \-              0
-DRC, routing                    pass, pass      pass, pass      not run
+DRC, routing                    pass, pass      pass, pass      pass, not read
 IR drop VDD, VSS                1.84%, 1.82%    1.84%, 1.82%    not run
 power at TT                     55.97 mW        \-              not run
 ==============================  ==============  ==============  ==============
 
-7. Not done or not checked
+7. Sign-off
+============
+
+Sign-off's lines for the groups that had ended when this record was
+committed (``signoff run --release``, 12 threads) are::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    7 of 7 items passed, 92 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  bench        16 of 16 items passed, 107 s
+   PASS  coverage     3 of 3 items passed, 240 s
+   PASS  equiv        6 of 6 items passed, 260 s
+   PASS  mutants      3 of 3 items passed, 592 s
+   PASS  crossings    8 of 8 items passed, 775 s
+   PASS  grid         7 of 7 items passed, 901 s
+   PASS  placement    4 of 4 items passed, 932 s
+   PASS  gatesim      24 of 24 items passed, 1282 s
+   PASS  rtl          7 of 7 items passed, 1469 s
+   PASS  lvs          7 of 7 items passed, 1519 s
+   PASS  drc          3 of 3 items passed, 1655 s
+   PASS  electrical   13 of 13 items passed, 3724 s
+   PASS  parasitics   3 of 3 items passed, 3728 s
+   FAIL  slack        35 of 36 items passed, 3734 s
+           fail setup/func/SS: -0.027941 ns (at least 0), g_bank[0].u_ring_bank.g_side[0].select_read_2_reg/QN to g_bank[0].u_ring_bank.g_side[0].running_word[62]_reg/D; 3 of 70960 endpoints miss, by 0.0563 ns in all
+   PASS  corners      11 of 11 items passed, 3734 s
+   PASS  power        4 of 4 items passed, 3943 s
+   PASS  macros       15 of 15 items passed, 4070 s
+
+Electrical passes at every corner in both modes, which closes run 18's
+slew failure on a whole run from a clean checkout. Slack fails on the
+three endpoints of section 3 exactly as the flow read them, so the
+verdict is SIGNOFF FAIL.
+
+8. Not done or not checked
 ==========================
 
-Sign-off of run 19 was still running when this record was committed, so
-its DRC, LVS, routing, IR and power figures are missing here, and its
-setup at SS must fail on the three endpoints above. The hand-off was not
+The IR, clocks and routing groups of sign-off had not ended when this
+record was committed, and the power figure was not read from the report. The hand-off was not
 rebuilt from run 19, because release 1.1 is not made. The pictures of the
 new database were not drawn.

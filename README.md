@@ -39,8 +39,10 @@ final stage reads a worst slew of 0.315 ns at SS (a clock gate's output) and 0.2
 against run 18's 0.337, 0.334 and 0.349 ns. It missed setup at SS by 27.9 ps on three endpoints of
 one ring bank side's accumulator, behind the select register `select_read_2`, whose fanout tree
 adds a buffer level, and 113 ps of skew between two gated clock branches (runs/r19_release.rst,
-sections 3 and 4). Run 19's sign-off was still running when this README was written, and its
-setup at SS must fail on those endpoints. Release 1.0 therefore stays the last release, with the
+sections 3 and 4). Run 19's sign-off passed electrical (slew and capacitance at every corner in
+both modes), DRC, LVS and power, and failed slack on setup/func/SS with those three endpoints
+(-0.027941 ns), so its verdict is SIGNOFF FAIL; its IR, clocks and routing groups had not ended
+when this README was written (runs/r19_release.rst, section 7). Release 1.0 therefore stays the last release, with the
 reservation above.
 
 Closed:
@@ -87,7 +89,7 @@ Each release is named by its commit; the landed history carries no tag.
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | 4d84505 (design at 72dcbc8) | 17 | SIGNOFF PASS with the release bars (29 passed), but on run 16's databases reused up to the ECO route. A clean checkout of 4d84505 (run 18) gave SIGNOFF FAIL on slew. |
-| 1.1, not made | 9e62dec | 19 | Whole run from a clean clone with the release bars. Slew fixed (0.315 ns at SS, 0.230 ns at TT and FF, flow's final stage); setup at SS -27.9 ps, so sign-off fails. |
+| 1.1, not made | 9e62dec | 19 | Whole run from a clean clone with the release bars. Sign-off's electrical check passes at every corner; setup/func/SS fails by 27.9 ps on 3 endpoints, so SIGNOFF FAIL. |
 
 ## Targets and results
 
