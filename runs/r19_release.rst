@@ -221,6 +221,11 @@ committed (``signoff run --release``, 12 threads) are::
    PASS  corners      11 of 11 items passed, 3734 s
    PASS  power        4 of 4 items passed, 3943 s
    PASS  macros       15 of 15 items passed, 4070 s
+   PASS  exceptions   3 of 3 items passed, 5773 s
+   PASS  constrained  19 of 19 items passed, 5774 s
+   PASS  clocks       16 of 16 items passed, 5774 s
+   PASS  sdc          21 of 21 items passed, 5774 s
+   PASS  ir           2 of 2 items passed, 6351 s
 
 Electrical passes at every corner in both modes, which closes run 18's
 slew failure on a whole run from a clean checkout. Slack fails on the
@@ -230,7 +235,7 @@ verdict is SIGNOFF FAIL.
 8. Not done or not checked
 ==========================
 
-The IR, clocks and routing groups of sign-off had not ended when this
-record was committed, and the power figure was not read from the report. The hand-off was not
+The routing group of sign-off had not ended when this record was
+committed, and the power and IR figures were not read from the reports. The hand-off was not
 rebuilt from run 19, because release 1.1 is not made. The pictures of the
 new database were not drawn.

@@ -41,8 +41,8 @@ one ring bank side's accumulator, behind the select register `select_read_2`, wh
 adds a buffer level, and 113 ps of skew between two gated clock branches (runs/r19_release.rst,
 sections 3 and 4). Run 19's sign-off passed electrical (slew and capacitance at every corner in
 both modes), DRC, LVS and power, and failed slack on setup/func/SS with those three endpoints
-(-0.027941 ns), so its verdict is SIGNOFF FAIL; its IR, clocks and routing groups had not ended
-when this README was written (runs/r19_release.rst, section 7). Release 1.0 therefore stays the last release, with the
+(-0.027941 ns), so its verdict is SIGNOFF FAIL. Clocks and IR passed too, and its routing group
+had not ended when this README was written (runs/r19_release.rst, section 7). Release 1.0 therefore stays the last release, with the
 reservation above.
 
 Closed:
