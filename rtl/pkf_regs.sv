@@ -82,9 +82,26 @@ module pkf_regs (
   logic          access_refuse;
 
   // After a core reset a request already high is refused, since it was
-  // raised before the reset and may have been executed.
+  // raised before the reset and may have been executed. The refusal waits
+  // 40 cycles (36 ns) after the reset, longer than the three pclk periods
+  // in which the bridge can still take an acknowledge that the reset cut,
+  // so that the acknowledge values do not change while the bridge's copy
+  // of the acknowledge can be high.
+  logic [5:0] refuse_wait;
+  logic       refuse_ready;
+
+  assign refuse_ready  = (refuse_wait == 6'd40);
   assign access_start  = (access_state == IDLE) & request_seen & !acknowledge & request_low_seen;
-  assign access_refuse = (access_state == IDLE) & request_seen & !acknowledge & !request_low_seen;
+  assign access_refuse = (access_state == IDLE) & request_seen & !acknowledge & !request_low_seen & refuse_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refuse_wait <= '0;
+    end
+    else if (!refuse_ready) begin
+      refuse_wait <= refuse_wait + 6'd1;
+    end
+  end
 
   logic        command_write;
   logic [10:0] command_address;
@@ -228,13 +245,40 @@ module pkf_regs (
   // Access sequence
   // ----------------------------------------------------------------------
 
+  // The acknowledge values are loaded only at the edge that raises the
+  // acknowledge, and a core reset leaves them as they are: the bridge takes
+  // them while its copy of the acknowledge is high, which can outlast the
+  // acknowledge itself by three pclk periods.
+  logic        acknowledge_load;
+  logic        acknowledge_error_next;
+  logic [31:0] acknowledge_rdata_next;
+
+  always_comb begin
+    acknowledge_load       = 1'b0;
+    acknowledge_error_next = 1'b1;
+    acknowledge_rdata_next = '0;
+    case (access_state)
+      IDLE: begin
+        acknowledge_load = access_refuse;
+      end
+      EXECUTE: begin
+        acknowledge_load       = !command_map;
+        acknowledge_error_next = command_error;
+        acknowledge_rdata_next = (command_error || command_write) ? 32'd0 : register_rdata;
+      end
+      default: begin
+        acknowledge_load       = map_done;
+        acknowledge_error_next = map_error;
+        acknowledge_rdata_next = (map_error || command_write) ? 32'd0 : map_rdata;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_state      <= IDLE;
       request_low_seen  <= 1'b0;
       acknowledge       <= 1'b0;
-      acknowledge_error <= 1'b0;
-      acknowledge_rdata <= '0;
       map_request       <= 1'b0;
     end
     else begin
@@ -245,14 +289,12 @@ module pkf_regs (
       if (acknowledge && !request_seen) begin
         acknowledge <= 1'b0;
       end
+      if (acknowledge_load) begin
+        acknowledge <= 1'b1;
+      end
       case (access_state)
         IDLE: begin
-          if (access_refuse) begin
-            acknowledge       <= 1'b1;
-            acknowledge_error <= 1'b1;
-            acknowledge_rdata <= '0;
-          end
-          else if (access_start) begin
+          if (access_start) begin
             access_state <= EXECUTE;
           end
         end
@@ -262,21 +304,22 @@ module pkf_regs (
             access_state <= MAP_WAIT;
           end
           else begin
-            acknowledge       <= 1'b1;
-            acknowledge_error <= command_error;
-            acknowledge_rdata <= (command_error || command_write) ? 32'd0 : register_rdata;
-            access_state      <= IDLE;
+            access_state <= IDLE;
           end
         end
         default: begin
           if (map_done) begin
-            acknowledge       <= 1'b1;
-            acknowledge_error <= map_error;
-            acknowledge_rdata <= (map_error || command_write) ? 32'd0 : map_rdata;
-            access_state      <= IDLE;
+            access_state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && acknowledge_load) begin
+      acknowledge_error <= acknowledge_error_next;
+      acknowledge_rdata <= acknowledge_rdata_next;
     end
   end
 

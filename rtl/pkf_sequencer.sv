@@ -880,10 +880,12 @@ module pkf_sequencer (
       count_beyond     <= '0;
     end
     else begin
+      // A buffer taken at the last edge has its bank in accepted_bank
+      // until its gated field register loads it at this edge
       frame_banks <= '0;
       for (int b = 0; b < BUFFERS; b++) begin
         if (held[b]) begin
-          frame_banks[bank[b]] <= 1'b1;
+          frame_banks[(accepted && (accepted_frame == 3'(b))) ? accepted_bank : bank[b]] <= 1'b1;
         end
       end
       frames_in_flight <= 3'(occupied_count(state));

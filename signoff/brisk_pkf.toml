@@ -107,7 +107,7 @@ reason = "held while the request level is high; the core takes them when its syn
 scheme = "qualified"
 from   = ["u_regs.acknowledge_error_reg", "u_regs.acknowledge_rdata[*]_reg"]
 to     = ["u_apb_bridge.apb_prdata[*]_reg", "u_apb_bridge.apb_pslverr_reg"]
-reason = "held while the acknowledge level is high; the bridge takes them when its synchronized acknowledge rises"
+reason = "loaded only at the clk edge that raises the acknowledge, while the bridge's synchronized acknowledge is low, and held until the next such edge: a core reset leaves them, and a refusal after a core reset waits 40 clk cycles, longer than the three pclk periods in which the bridge can still take an acknowledge that the reset cut; the bridge takes them when its synchronized acknowledge is high"
 
 # ----------------------------------------------------------------------
 # Scan
