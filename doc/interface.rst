@@ -85,9 +85,9 @@ first beat give the kind (2'b10 record, 2'b11 summary, 2'b01 error summary).
 ``m_axis_tlast`` is set on the second beat of every summary and on no other
 beat. A frame's records and its summary thus form one packet, and an error
 summary is a packet of its own. Frames come in order, and a frame's records in
-the raster order of its peaks. With ``m_axis_tready`` held high each frame's
-summary ends within 1,280 cycles of its first beat, and one frame per 256
-cycles is sustained.
+the raster order of its peaks. With ``m_axis_tready`` held high, one frame per
+256 cycles is sustained, and each frame's summary ends within 1,280 cycles of
+its first beat, plus the idle cycles between its beats.
 
 1.3 APB
 -------
@@ -103,15 +103,16 @@ the map port, and it is typically a few ``pclk`` cycles. An access ends with
 * an unmapped address,
 * a write to a read-only register,
 * a map write (any lane) to a held bank,
-* an access while the core is in reset, or cut by a core reset (section 4.1).
+* an access that starts while the core is in reset (section 4.1).
 
 1.4 Clocks, resets and test
 ---------------------------
 
 ``clk`` and ``pclk`` are independent. ``rst_n`` and ``presetn`` may be asserted
 and released at any time, and each is synchronized into its domain in two
-cycles of that domain's clock. With ``test_mode`` set both synchronizers are
-bypassed. In functional operation ``test_mode`` and ``scan_en`` are held low.
+cycles of that domain's clock. Each reset must stay low for at least two cycles
+of its domain's clock. With ``test_mode`` set both synchronizers are bypassed.
+In functional operation ``test_mode`` and ``scan_en`` are held low.
 ``scan_out`` is low until the chains are stitched after placement.
 
 2 Registers
@@ -159,19 +160,20 @@ format is given in the Brisk-PKF specification, section 4.
 ================================
 
 A frame is accepted at its first beat when a frame buffer, an ingest half and
-summary space are available. If no buffer is free, the oldest frame in flight
-is reclaimed and gives up its buffer, provided it has finished its detect step
-(section 5.6). Summary space is one entry of the 8-entry summary queue, or two
-when a discard count is non-zero. A frame that lacks any of them is discarded
-for lack of room. A discarded frame gets no frame number and no summary, and
-its resources return at once.
+summary space are available. If no buffer is free but an ingest half and
+summary space are, the oldest frame in flight is reclaimed and gives up its
+buffer, provided it has finished its detect step (section 5.6). Summary space
+is one entry of the 8-entry summary queue, or two when a discard count is
+non-zero. A frame that lacks any of them is discarded for lack of room. A
+discarded frame gets no frame number and no summary, and its resources return
+at once.
 
 The malformed and no-room discards since the last error summary are counted in
 D_bad and D_room (16 bits, saturating), and also in the totals of DISCARDS.
 When either count is non-zero an error summary is queued, and both counts
-cleared, as soon as no frame is in ingest and a summary entry is free, or at
-the next accepted first beat, ahead of that frame's summary. The counts taken
-at a first beat include a frame cut by that beat.
+cleared, once no frame is in ingest and a summary entry is free, or at the next
+accepted first beat, ahead of that frame's summary. The counts taken at a first
+beat include a frame cut by that beat.
 
 4 Resets
 ========
@@ -185,8 +187,8 @@ following is seen at the ports:
 
 * pixel beats are ignored,
 * ``m_axis_tvalid`` is low and ``m_axis_tready`` is ignored,
-* each APB access ends with ``apb_pslverr``, ``apb_prdata`` 0 and no effect, as
-  soon as the bridge sees the synchronized reset.
+* a new APB access ends with ``apb_pslverr``, ``apb_prdata`` 0 and no effect,
+  as soon as the bridge sees the synchronized reset.
 
 All frames in flight are lost without a summary, and discards not yet reported
 are lost without an error summary. The registers, counters, frame numbering,
@@ -195,21 +197,24 @@ keeps its contents. A record or summary whose first beat was sent before the
 reset loses its second beat, and the sink must drop the incomplete beat pair.
 The APB bridge keeps running.
 
-An APB access cut by a core reset ends with ``apb_pslverr``. A register write
-has no lasting effect, because the reset restores the register. A MAP write to
-lanes 0 to 2 is lost with the staging register. A MAP lane-3 write that the
-core executed before the reset took hold has stored its word, even though the
-access ends with ``apb_pslverr``. After such an error the word holds either its
-old value or the new one, not a mix of the two. Software rewrites all four
-lanes of that row after the reset.
+An APB access cut by a core reset ends with ``apb_pslverr`` 1 and
+``apb_prdata`` 0, or, if the core executed it before the reset, with the result
+of that execution, and which one is free. A register write has no lasting
+effect, because the reset restores the register. A MAP write to lanes 0 to 2 is
+lost with the staging register. A MAP lane-3 write that the core executed
+before the reset took hold has stored its word. After a lane-3 write ends with
+``apb_pslverr`` the word therefore holds either its old value or the new one,
+not a mix of the two, and software rewrites all four lanes of that row after
+the reset.
 
 After the reset ends the core executes nothing until it has seen the bridge's
-request low, and a request found high is refused. An APB access that starts in
-the first four ``pclk`` cycles after ``rst_n`` rises is either executed
-normally or refused with ``apb_pslverr`` and no effect, and which one is free.
-A later access is executed normally. A pixel beat in the first four ``clk``
-cycles after ``rst_n`` rises is either taken or ignored, and which one is free.
-If a first beat is ignored, the frame leaves nothing behind, with no discard
+request low. A request still high when the core leaves reset is refused about
+40 ``clk`` cycles after the reset ends. An APB access that starts in the first
+four ``pclk`` cycles after ``rst_n`` rises is either executed normally or
+refused with ``apb_pslverr`` and no effect, and which one is free. A later
+access is executed normally. A pixel beat in the first four ``clk`` cycles
+after ``rst_n`` rises is either taken or ignored, and which one is free. If a
+first beat is ignored, the frame leaves nothing behind, with no discard
 counted. From the fifth cycle beats are taken. The first frame to complete its
 ingest after the reset gets frame number 0.
 
@@ -292,12 +297,13 @@ because the cut frame gets none.
 5.6 Back-pressure and buffer reuse
 ----------------------------------
 
-While ``m_axis_tready`` is low, records wait in the output FIFO of 8 records,
-then integration stalls and kept peaks wait in the peak queue. The input keeps
-running, and a first beat that finds no free buffer reclaims the oldest frame
-in flight if it has finished its detect step. The reclaimed frame's queued
-peaks are flushed and its records not yet in the output FIFO are dropped. The
-records already in the FIFO are sent, followed by its summary with DROPPED
+While ``m_axis_tready`` is low, records wait in an output FIFO of 8 records,
+and one more in the output registers. Integration then stalls and kept peaks
+wait in the peak queue. The input keeps running, and a first beat that is
+accepted but finds no free buffer reclaims the oldest frame in flight. The
+reclaimed frame's queued peaks are flushed, and its records not yet in the
+output FIFO or the output registers are dropped. The records already in the
+FIFO or the output registers are sent, followed by its summary with DROPPED
 giving the dropped records, and SENT plus DROPPED equals its kept peaks. The
 dropped records also count in DROPS[15:0].
 
@@ -309,8 +315,13 @@ records and summaries leave in order, and the no-room discards are reported by
 an error summary as given in section 3. A full peak queue holds the detect
 step, and no peak is lost.
 
-5.7 Counters read while they change
------------------------------------
+5.7 Port events, register reads and summary space
+--------------------------------------------------
+
+A counter or STATUS field shows a port event within 16 ``clk`` cycles, and an
+error summary is queued within 16 cycles of its condition. Whether a first
+beat sampled within three cycles of a summary's last beat at the pins finds
+that summary's entry free is free.
 
 A read returns the register's value at the start of the ``clk`` cycle in which
 the core executes it, with all 32 bits from that cycle. The two halves of

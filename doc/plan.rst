@@ -158,10 +158,12 @@ idle cycles between them.
 ------------------
 
 Frame latency is counted from a frame's first beat to the last beat of its
-summary with the stream ready, and it must stay within five frame slots, 1,280
-cycles. In the worst case all kept peaks lie in the last rows, and integration
-cannot start until the CA has drained 4(K + 2) cycles after the last detect
-read. The budget is
+summary with the stream ready. The summary must end within 1,280 cycles of its
+first beat, plus the idle cycles between its beats, which is five frame slots
+for a frame sent without idle cycles. The budget below is for such a frame. In
+the worst case all kept peaks lie in the last rows, and integration cannot
+start until the CA has drained 4(K + 2) cycles after the last detect read. The
+budget is
 
   256 + F1 + 256 + F2 + 256 + 4(K + 2) + 240 + 24,
 
@@ -242,15 +244,15 @@ stored.
 A map is valid when the following hold:
 
 * every pixel's ring, before the low five bits are taken, lies in 0 to 31,
-* within each beat no two pixels carry different rings that are equal modulo 4,
-* no ring has more than 2,047 counted pixels in a frame.
+* within each beat no two pixels carry different rings that are equal modulo 4.
 
 Ring r belongs to statistics bank r mod 4, and each bank accumulates one ring
 per beat in its one-cycle accumulate path. The second rule lets each bank see
 at most one ring per beat. Rings at least 8 pixels wide give at most three
-consecutive rings in a beat, which fall in three different banks. The third
-rule keeps the count within its 11 bits. With an invalid map the statistics of
-the rings involved are undefined and the block keeps running.
+consecutive rings in a beat, which fall in three different banks. With an
+invalid map the statistics of the rings involved are undefined and the block
+keeps running. A ring with more than 2,047 counted pixels in a frame is empty
+(section 5.1).
 
 The throughput and latency figures also assume that along each row each bank's
 ring changes at most three times, counting the change at the row's first pixel.
@@ -473,7 +475,10 @@ FIFO or the summary storage, and neither of them stores it.
 A frame's records come in the raster order of its peaks, then its summary, and
 frames come in order. Frame numbers are 8 bits, start at 0 after a core reset,
 wrap, and are assigned in order when a frame's ingest completes. The timestamp
-is a 32-bit cycle counter that runs from the end of the core reset and wraps.
+is the number of ``clk`` cycles from the first rising edge of ``clk`` after
+``rst_n`` rises to the edge at which the pins sample the frame's first beat,
+and it wraps. An error summary carries the same count for the cycle in which it
+is queued.
 
 8 Summaries, discards and back-pressure
 =======================================
@@ -510,14 +515,15 @@ not disturb the buffers or halves of the frames around it.
 8.3 Reclaim under back-pressure
 -------------------------------
 
-Records wait in an output FIFO of 8 records, and integration stalls while it is
-full. The input cannot stall. Under long back-pressure a new first beat may
-therefore find no free buffer. The oldest frame in flight is then reclaimed if
-it has finished its detect step. Its peak queue entries are flushed, records
-not yet in the output FIFO are dropped and counted in its DROPPED field, and
-its summary is completed and sent in turn. SENT plus DROPPED equals the number
-of kept peaks. If the oldest frame has not finished detection, the new frame is
-discarded for lack of room.
+Records wait in an output FIFO of 8 records, and one more in the output
+registers. Integration stalls while the FIFO is full. The input cannot stall.
+Under long back-pressure a new first beat may therefore find no free buffer. A
+first beat that is accepted but finds no free buffer reclaims the oldest frame
+in flight (section 8.1). The reclaimed frame's peak queue entries are flushed,
+and its records not yet in the output FIFO or the output registers are dropped
+and counted in its DROPPED field. The records already in the FIFO or the output
+registers are sent, followed by its summary. SENT plus DROPPED equals the
+number of kept peaks.
 
 8.4 Summary storage and error summaries
 ---------------------------------------
@@ -571,9 +577,13 @@ pair, and the core executes it. The steps are:
 4. The core sees REQ low and drops ACK. The bridge starts no new access until
    it sees ACK low.
 
-REQ is cleared by ``presetn`` and ACK by ``rst_n``. After a core reset the core
-executes nothing until it has seen REQ low, and a REQ found high then is
-answered with an error acknowledge. The bridge ends a waiting access with
+REQ is cleared by ``presetn`` and ACK by ``rst_n``. The acknowledge's error
+flag and read data are loaded only with a rising ACK and are kept through a
+core reset, because the bridge's synchronized copy of ACK can outlast ACK by
+three ``pclk`` periods. After a core reset the core executes nothing until it
+has seen REQ low. A REQ found high then is answered with an error acknowledge
+40 cycles after the reset ends, once the bridge can no longer take the
+acknowledge that the reset cut. The bridge ends a waiting access with
 ``apb_pslverr`` when it sees the synchronized core reset. No access is executed
 twice or without a request. The Brisk-PKF interface, section 4, gives the
 outcome of each reset case at the ports.
