@@ -263,11 +263,13 @@ set eco_route_hold_margin_ps 5
 # has not been explained.
 set eco_route_port_hold_margin_ps 10
 # Setup in the ECO route: endpoints under this margin at SS after the ECO
-# stage's swaps get a stronger driver on their path's slowest stage, and an
-# SLVT endpoint flop, in up to this many rounds. The flow's extracted setup
-# equalled sign-off's at SS in run 14 (+5.4 ps in both).
+# stage's swaps get a stronger driver on their path's slowest stage that
+# has one, and an SLVT endpoint flop, in up to this many rounds; a launch
+# flop goes up one drive a round (run 19's miss needed SDFHx1 to SDFHx4).
+# The flow's extracted setup equalled sign-off's at SS in run 14 (+5.4 ps
+# in both).
 set eco_route_setup_margin_ps 10
-set eco_route_setup_rounds    4
+set eco_route_setup_rounds    8
 # Cells within this distance east or west of a changed cell (and one row
 # north or south) have their nets routed again in the ECO route
 set eco_route_neighbour_x_um  3.0

@@ -94,11 +94,11 @@ proc stronger_master {master_name} {
 # The ECO stage's swaps leave the paths whose cells are SLVT already (run
 # 16: -3.8 ps at SS on a ring bank's accumulate path, behind a BUFx5 of 37
 # loads). Each round takes the endpoints under the setup margin at the slow
-# corner. On each such path the data-path cell with the longest delay gets
-# the next stronger master of its function, and the endpoint flop, if LVT,
-# its SLVT twin (a shorter setup time) when its own hold slack at either
-# corner stays above the hold guard. Cells are resized in place; the
-# legalization below moves them where they overlap.
+# corner. On each such path the data-path cell with the longest delay of
+# those the kit has a stronger master for gets that master, and the
+# endpoint flop, if LVT, its SLVT twin (a shorter setup time) when its own
+# hold slack at either corner stays above the hold guard. Cells are resized
+# in place; the legalization below moves them where they overlap.
 set setup_resized 0
 set setup_swapped 0
 set setup_round 0
@@ -114,23 +114,27 @@ while {$setup_round < $eco_route_setup_rounds} {
         set start [get_full_name [get_property $path startpoint]]
         set in_data 0
         set previous ""
-        set worst_delay -1
-        set worst_inst ""
+        set stages {}
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             set name [get_full_name $pin]
             set arrival [get_property $point arrival]
             if {$name eq $start} { set in_data 1 }
             if {$in_data && $previous ne "" && [get_property $pin direction] eq "output"} {
-                set delay [expr {$arrival - $previous}]
-                if {$delay > $worst_delay} {
-                    set worst_delay $delay
-                    set worst_inst [get_full_name [get_cells -of_objects $pin]]
-                }
+                lappend stages [list [expr {$arrival - $previous}] [get_full_name [get_cells -of_objects $pin]]]
             }
             set previous $arrival
         }
-        if {$worst_inst ne ""} { dict set upsize $worst_inst 1 }
+        # The slowest stage that the kit has a stronger master for: run 19's
+        # round 2 stopped on a path whose slowest stage, an OA222x2, has none
+        # while its launch flop and buffers did
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            set inst [$block findInst [lindex $stage 1]]
+            if {$inst eq "NULL" || [$inst isBlock]} continue
+            if {[stronger_master [[$inst getMaster] getName]] eq ""} continue
+            dict set upsize [lindex $stage 1] 1
+            break
+        }
         set end_pin [get_property $path endpoint]
         if {[get_property $end_pin direction] eq "input"} {
             dict set flops [get_full_name [get_cells -of_objects $end_pin]] [get_full_name $end_pin]
