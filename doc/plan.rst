@@ -895,13 +895,17 @@ run               purpose
                   24 peaks in one row then 24 in the next frame's row 0
 ``gaps``          frame gaps of 19, 96 and 352 cycles, latency checked; starts at
                   every offset in the 25 cycles before a frame's latency ends
-``map_switch``    map bank switches with four frames in flight, writes to a held bank
+``map_switch``    map bank switches with four frames in flight, writes to a held bank,
+                  then writes to the old bank swept over the cycles around the first
+                  beats after a switch, with old-bank frames in every buffer
 ``discards``      runs of one-beat and truncated frames between valid frames; 65,600
                   starts under back-pressure until the discard counts saturate
 ``resets``        each reset alone in mid-traffic, an access in the first cycle after
                   each reset ends; a core reset during an access, a core reset
-                  too short for the bridge, a one-cycle core reset after traffic,
-                  a slow core clock, test mode
+                  too short for the bridge, a one-cycle core reset after traffic
+                  (shorter than the interface allows), a slow core clock, test
+                  mode, then ID and MAP reads with ``rst_n`` falling at every
+                  phase of the 50 ns after the access phase begins
 ``backpressure``  long stream back-pressure with reclaim, drops and no-room discards,
                   frames cut by the next one while the stream is stalled
 ``touch_ring``    a map in which rows just touch a ring

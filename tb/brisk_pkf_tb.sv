@@ -989,7 +989,7 @@ module brisk_pkf_tb;
   endtask
 
   task automatic start_run(input longint watchdog_cycles);
-    watchdog_cycle = watchdog_cycles;
+    watchdog_cycle = cycle + watchdog_cycles;
     rst_n = 1'b0;
     presetn = 1'b0;
     wait_pclk(4);
@@ -1322,6 +1322,286 @@ module brisk_pkf_tb;
     map_write_word(held, 9, probe, 1'b0);
     map_check_word(held, 9, probe, "released bank");
     map_write_word(held, 9, case_map[held * 64 + 9], 1'b0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: writes to a bank released by a switch
+  // ----------------------------------------------------------------------
+
+  localparam int SWITCH_OLD_BANK   = 1;
+  localparam int SWITCH_NEW_BANK   = 2;
+  localparam int SWITCH_ROW        = 5;
+  localparam int SWITCH_FRAMES     = 5;
+
+  // Setup phases run from 67 cycles before to 13 cycles after a first beat,
+  // about 40 cycles either side of a setup whose write the core executes as
+  // the frame takes its buffer.
+  localparam int SWITCH_OFFSET_MIN = -67;
+  localparam int SWITCH_OFFSET_MAX = 13;
+  localparam int SWITCH_SLOTS      = 8;
+  localparam int SWITCH_BINS       = (SWITCH_OFFSET_MAX - SWITCH_OFFSET_MIN + 1) * SWITCH_SLOTS;
+  localparam int SWITCH_LEAD       = 80;
+  localparam int SWITCH_SPACING    = 7;
+  localparam int SWITCH_ROUNDS     = 40;
+
+  realtime first_beat_ns;
+  realtime apb_setup_ns;
+  bit      switch_covered [SWITCH_BINS];
+  bit      switch_planned [SWITCH_BINS];
+
+  always @(posedge clk)
+    if (pix_valid === 1'b1 && pix_sof === 1'b1)
+      first_beat_ns = $realtime;
+
+  always @(posedge apb_psel)
+    apb_setup_ns = $realtime;
+
+  // Frames of one case run on either bank, so the bank field of each
+  // expected summary follows the bank in use.
+  function automatic void expect_bank(input int bank);
+    for (int frame = 0; frame < case_frames; frame++)
+      case_expect[frame * EXPECT_LINES + 48][32:31] = 2'(bank);
+  endfunction
+
+  task automatic wait_status(input logic [31:0] expected, input int limit_cycles, input string what);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    do begin
+      apb_read(ADDR_STATUS, status, 1'b0);
+      if (status !== expected && cycle - start > limit_cycles) begin
+        fail($sformatf("%s: STATUS 0x%08h after %0d cycles, expected 0x%08h", what, status,
+                       limit_cycles, expected));
+        break;
+      end
+    end while (status !== expected);
+  endtask
+
+  function automatic int offset_cycles(input realtime delta_ns);
+    return int'($floor(delta_ns / (clk_high_ns + clk_low_ns)));
+  endfunction
+
+  // A setup time covers the bins, eight to a clk period, that lie within
+  // half a period of it less half a bin. With every bin covered, no two
+  // neighbouring setup times are more than a period apart.
+  function automatic int switch_cover(input realtime delta_ns, input bit mark);
+    real position;
+    real distance;
+    int  centre;
+    int  gain;
+    position = (delta_ns / (clk_high_ns + clk_low_ns) - SWITCH_OFFSET_MIN) * SWITCH_SLOTS;
+    if (position < 0.0 || position >= SWITCH_BINS)
+      return 0;
+    centre = int'($floor(position));
+    gain = 0;
+    for (int bin = centre - SWITCH_SLOTS / 2; bin <= centre + SWITCH_SLOTS / 2; bin++) begin
+      distance = bin + 0.5 - position;
+      if (bin >= 0 && bin < SWITCH_BINS && !switch_planned[bin]
+          && distance * distance <= 0.25 * (SWITCH_SLOTS - 1) * (SWITCH_SLOTS - 1)) begin
+        gain++;
+        if (mark)
+          switch_planned[bin] = 1'b1;
+      end
+    end
+    return gain;
+  endfunction
+
+  // pclk fall that opens the most bins
+  function automatic int switch_fall(input realtime sync_ns, input realtime beat_ns, input int first_fall,
+                                     output int gain);
+    int best;
+    best = -1;
+    gain = -1;
+    for (int fall = first_fall; fall < first_fall + 40; fall++) begin
+      realtime delta;
+      int      offset;
+      int      opened;
+      delta = sync_ns + PCLK_PERIOD_NS * fall - beat_ns;
+      offset = offset_cycles(delta);
+      opened = switch_cover(delta, 1'b0);
+      if (offset >= SWITCH_OFFSET_MIN && offset <= SWITCH_OFFSET_MAX && opened > gain) begin
+        best = fall;
+        gain = opened;
+      end
+    end
+    return best;
+  endfunction
+
+  // writes for frames from clk_ns + lead cycles
+  function automatic int switch_plan(input realtime sync_ns, input realtime clk_ns, input int lead,
+                                     output int falls [SWITCH_FRAMES]);
+    realtime beat_ns;
+    int      gain;
+    int      total;
+    total = 0;
+    beat_ns = clk_ns + lead * (clk_high_ns + clk_low_ns) + clk_low_ns;
+    for (int write = 0; write < SWITCH_FRAMES; write++) begin
+      falls[write] = switch_fall(sync_ns, beat_ns, write == 0 ? 1 : falls[write - 1] + SWITCH_SPACING, gain);
+      total += gain;
+      void'(switch_cover(sync_ns + PCLK_PERIOD_NS * falls[write] - beat_ns, 1'b1));
+      beat_ns += FRAME_BEATS * (clk_high_ns + clk_low_ns);
+    end
+    return total;
+  endfunction
+
+  // Writes 0 to 3 fill row SWITCH_ROW lane by lane, and write 4 is a lane-3
+  // write to the next row, which takes the same staged lanes 0 to 2.
+  function automatic logic [12:0] switch_address(input int write);
+    return write < 4 ? map_address(SWITCH_OLD_BANK, SWITCH_ROW, write)
+                     : map_address(SWITCH_OLD_BANK, SWITCH_ROW + 1, 3);
+  endfunction
+
+  // Setup phases start on the pclk grid, whose phase to clk drifts by about
+  // 1 ps per pclk period. The writes are therefore planned and counted by
+  // their time from the first beat, not by clk offset alone, so that no clk
+  // cycle of the window is skipped.
+  task automatic run_held_switch();
+    int           open_bins;
+    int           rounds;
+    int           frame;
+    int           lead;
+    int           gain;
+    int           best_gain;
+    int           falls    [SWITCH_FRAMES];
+    int           trial    [SWITCH_FRAMES];
+    realtime      first_ns [SWITCH_FRAMES];
+    realtime      setup_ns [SWITCH_FRAMES];
+    bit           refused  [SWITCH_FRAMES];
+    logic [31:0]  values   [SWITCH_FRAMES];
+    realtime      sync_ns;
+    realtime      clk_ns;
+    realtime      delta;
+    int           offset;
+    int           writes;
+    logic [127:0] word;
+    logic [31:0]  data;
+    bit           error;
+    string        offsets;
+    start_run(250_000);
+    load_case("dense24");
+    strict_mode = 1'b1;
+    check_latency = 1'b1;
+    ready_mode = READY_ALWAYS;
+
+    // one map in both banks
+    for (int row = 0; row < 64; row++) begin
+      word = case_map[SWITCH_OLD_BANK * 64 + row];
+      case_map[SWITCH_NEW_BANK * 64 + row] = word;
+      for (int lane = 0; lane < 3; lane++)
+        apb_write(map_address(SWITCH_OLD_BANK, row, lane), word[32 * lane +: 32], 1'b0);
+      apb_write(map_address(SWITCH_OLD_BANK, row, 3), word[127:96], 1'b0);
+      apb_write(map_address(SWITCH_NEW_BANK, row, 3), word[127:96], 1'b0);
+      map_shadow[SWITCH_OLD_BANK * 64 + row] = word;
+      map_shadow[SWITCH_NEW_BANK * 64 + row] = word;
+      map_known[SWITCH_OLD_BANK * 64 + row] = 1'b1;
+      map_known[SWITCH_NEW_BANK * 64 + row] = 1'b1;
+    end
+    map_check_word(SWITCH_NEW_BANK, 63, word, "row stored in both banks");
+    cfg_min_patch = int'(case_params[3]);
+    write_config(int'(case_params[1][7:0]), int'(case_params[2][7:0]), SWITCH_OLD_BANK, cfg_min_patch);
+
+    foreach (switch_covered[bin])
+      switch_covered[bin] = 1'b0;
+    open_bins = SWITCH_BINS;
+    writes = 0;
+    frame = 0;
+    for (rounds = 0; rounds < SWITCH_ROUNDS && open_bins > 0; rounds++) begin
+
+      // old bank in every frame buffer
+      if (cfg_bank != SWITCH_OLD_BANK)
+        write_ctrl(SWITCH_OLD_BANK, cfg_min_patch);
+      expect_bank(SWITCH_OLD_BANK);
+      repeat (SWITCH_FRAMES) begin
+        send_frame(frame % case_frames);
+        frame++;
+      end
+      send_idle(1);
+      wait_status(32'(1 << SWITCH_OLD_BANK), 3000, "frames on the old bank");
+      write_ctrl(SWITCH_NEW_BANK, cfg_min_patch);
+      apb_check(ADDR_STATUS, 32'(1 << SWITCH_NEW_BANK), "STATUS after the switch");
+      expect_bank(SWITCH_NEW_BANK);
+
+      // plan the writes
+      @(negedge pclk);
+      sync_ns = $realtime;
+      @(negedge clk);
+      clk_ns = $realtime;
+      best_gain = -1;
+      for (int option = 0; option < 11; option++) begin
+        switch_planned = switch_covered;
+        gain = switch_plan(sync_ns, clk_ns, SWITCH_LEAD + option, trial);
+        if (gain > best_gain) begin
+          best_gain = gain;
+          lead = SWITCH_LEAD + option;
+          falls = trial;
+        end
+      end
+      foreach (values[write])
+        values[write] = {4'h0, 12'(rounds), 4'(write), 12'(falls[write])};
+
+      // frames and writes
+      fork
+        begin
+          send_idle(lead - 1);
+          for (int write = 0; write < SWITCH_FRAMES; write++) begin
+            send_frame(frame % case_frames);
+            frame++;
+            first_ns[write] = first_beat_ns;
+          end
+          send_idle(1);
+        end
+        begin
+          for (int write = 0; write < SWITCH_FRAMES; write++) begin
+            realtime start_ns;
+            start_ns = sync_ns + PCLK_PERIOD_NS * (falls[write] - 1) + 2.0;
+            if ($realtime < start_ns)
+              #(start_ns - $realtime);
+            apb_access(1'b1, switch_address(write), values[write], data, error);
+            setup_ns[write] = apb_setup_ns;
+            refused[write] = error;
+          end
+
+          // read back, then restore
+          map_check_word(SWITCH_OLD_BANK, SWITCH_ROW, {values[3], values[2], values[1], values[0]},
+                         "row written near first beats on the new bank");
+          apb_read(switch_address(4), data, 1'b0);
+          if (data !== values[4])
+            fail($sformatf("lane-3 write to 0x%03h near a first beat on the new bank: reads 0x%08h, expected 0x%08h",
+                           switch_address(4), data, values[4]));
+          map_write_word(SWITCH_OLD_BANK, SWITCH_ROW, case_map[SWITCH_OLD_BANK * 64 + SWITCH_ROW], 1'b0);
+          map_write_word(SWITCH_OLD_BANK, SWITCH_ROW + 1, case_map[SWITCH_OLD_BANK * 64 + SWITCH_ROW + 1],
+                         1'b0);
+        end
+      join
+
+      // responses and coverage seen
+      switch_planned = switch_covered;
+      offsets = "";
+      for (int write = 0; write < SWITCH_FRAMES; write++) begin
+        delta = setup_ns[write] - first_ns[write];
+        offset = offset_cycles(delta);
+        offsets = {offsets, $sformatf(" %0d", offset)};
+        writes++;
+        void'(switch_cover(delta, 1'b1));
+        if (refused[write])
+          fail($sformatf("MAP write to 0x%03h with setup %0.3f ns (%0d clk cycles) from a first beat on bank %0d ended in pslverr",
+                         switch_address(write), delta, offset, SWITCH_NEW_BANK));
+      end
+      switch_covered = switch_planned;
+      open_bins = 0;
+      foreach (switch_covered[bin])
+        if (!switch_covered[bin])
+          open_bins++;
+      note($sformatf("round %0d: MAP writes to bank %0d at clk offsets%s", rounds, SWITCH_OLD_BANK, offsets));
+    end
+
+    if (open_bins > 0)
+      fail($sformatf("setup times %0d to %0d clk cycles from a first beat leave %0d of %0d bins open after %0d rounds",
+                     SWITCH_OFFSET_MIN, SWITCH_OFFSET_MAX + 1, open_bins, SWITCH_BINS, rounds));
+    note($sformatf("%0d MAP writes in %0d rounds, setup times %0d to %0d clk cycles from a first beat, no gap over one cycle",
+                   writes, rounds, SWITCH_OFFSET_MIN, SWITCH_OFFSET_MAX + 1));
+    drain(4000, 300);
+    check_totals("after the writes to the released bank");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1829,6 +2109,94 @@ module brisk_pkf_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Run: reads cut by a core reset
+  // ----------------------------------------------------------------------
+
+  localparam int  CUT_STEPS    = 110;
+  localparam real CUT_STEP_NS  = 0.5;
+  localparam int  CUT_LOW_MIN  = 8;
+  localparam int  CUT_LOW_SPAN = 13;
+  localparam int  CUT_SETTLE   = 6;
+
+  int cut_completed;
+  int cut_refused;
+
+  // rst_n falls fall_ns after penable rises and stays low for low_cycles
+  task automatic cut_read(input logic [12:0] address, input logic [31:0] expected, input real fall_ns,
+                          input int low_cycles);
+    logic [31:0] data;
+    bit          error;
+    fork
+      apb_access(1'b0, address, 32'h0, data, error);
+      begin
+        wait (apb_penable === 1'b1);
+        #(fall_ns);
+        rst_n = 1'b0;
+        wait_clk(low_cycles);
+        rst_n = 1'b1;
+      end
+    join
+    if (error ? data !== 32'h0 : data !== expected)
+      fail($sformatf("read of 0x%03h with rst_n low %0.1f ns after penable for %0d cycles: pslverr %0d prdata 0x%08h, expected 0x%08h",
+                     address, fall_ns, low_cycles, error, data, expected));
+    if (error)
+      cut_refused++;
+    else
+      cut_completed++;
+    wait_pclk(CUT_SETTLE);
+  endtask
+
+  task automatic run_reset_read();
+    real          points [4];
+    int           row;
+    int           lane;
+    logic [127:0] word;
+    start_run(150_000);
+    load_case("dense24");
+    load_maps(4'b0010);
+
+    // a bank 1 row with no zero lane
+    row = -1;
+    for (int candidate = 0; candidate < 64 && row < 0; candidate++) begin
+      word = case_map[64 + candidate];
+      if (word[31:0] != 0 && word[63:32] != 0 && word[95:64] != 0 && word[127:96] != 0)
+        row = candidate;
+    end
+    if (row < 0)
+      abort("dense24 has no bank 1 row without a zero lane");
+    cut_completed = 0;
+    cut_refused = 0;
+
+    // every phase
+    for (int step = 0; step < CUT_STEPS; step++) begin
+      lane = step % 4;
+      cut_read(ADDR_ID, ID_VALUE, step * CUT_STEP_NS, CUT_LOW_MIN + step % CUT_LOW_SPAN);
+      cut_read(map_address(1, row, lane), word[32 * lane +: 32], step * CUT_STEP_NS,
+               CUT_LOW_MIN + (step + 6) % CUT_LOW_SPAN);
+    end
+
+    // every low time at four phases
+    points = '{22.0, 28.5, 35.0, 41.5};
+    foreach (points[point])
+      for (int low = CUT_LOW_MIN; low < CUT_LOW_MIN + CUT_LOW_SPAN; low++) begin
+        lane = low % 4;
+        cut_read(ADDR_ID, ID_VALUE, points[point], low);
+        cut_read(map_address(1, row, lane), word[32 * lane +: 32], points[point], low);
+      end
+
+    note($sformatf("reads cut by rst_n: %0d completed, %0d ended in pslverr", cut_completed, cut_refused));
+    if (cut_completed == 0 || cut_refused == 0)
+      fail("the reset phases never both completed a read and ended one in pslverr");
+    cfg_bank = 0;
+    cfg_min_patch = 1;
+    cfg_k_clip = 'h30;
+    cfg_snr = 'h50;
+    check_config("after the cut reads");
+    map_check_word(1, row, word, "map word after the cut reads");
+    check_totals("after the cut reads");
+  endtask
+
+  // ----------------------------------------------------------------------
   // Run: back-pressure
   // ----------------------------------------------------------------------
 
@@ -1992,13 +2360,19 @@ module brisk_pkf_tb;
       "dense24":      run_dense24();
       "gaps":         run_gaps();
       "rows_edge":    run_rows_edge();
-      "map_switch":   run_map_switch();
+      "map_switch": begin
+        run_map_switch();
+        run_held_switch();
+      end
       "ca_shapes":    run_ca_shapes();
       "rings_clip":   run_rings_clip();
       "touch_ring":   run_touch_ring();
       "many_peaks":   run_many_peaks();
       "discards":     run_discards();
-      "resets":       run_resets();
+      "resets": begin
+        run_resets();
+        run_reset_read();
+      end
       "backpressure": run_backpressure();
       default:        abort($sformatf("unknown run %s", test_name));
     endcase
