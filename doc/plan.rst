@@ -582,8 +582,9 @@ flag and read data are loaded only with a rising ACK and are kept through a
 core reset, because the bridge's synchronized copy of ACK can outlast ACK by
 three ``pclk`` periods. After a core reset the core executes nothing until it
 has seen REQ low. A REQ found high then is answered with an error acknowledge
-40 cycles after the reset ends, once the bridge can no longer take the
-acknowledge that the reset cut. The bridge ends a waiting access with
+40 cycles after the reset ends (36 ns at 1.1 GHz, against three 10 ns
+``pclk`` periods), once the bridge can no longer take the acknowledge that
+the reset cut. The bridge ends a waiting access with
 ``apb_pslverr`` when it sees the synchronized core reset. No access is executed
 twice or without a request. The Brisk-PKF interface, section 4, gives the
 outcome of each reset case at the ports.
