@@ -13,7 +13,9 @@ route of 7267432, with its sign-off at 0007b42; its figures are sign-off's, and 
 SIGNOFF PASS. Run 17 is run 16's layout to the ECO route with the PDN ECO, final stage and
 sign-off of 72dcbc8, with the die's feed points in the IR analysis. Run 18 is a whole make signoff
 of 4d84505 from a clean clone, whose figures are the flow's final ones and whose verdict is SIGNOFF
-FAIL on slew. Run 19 is a whole make signoff of 9e62dec from a clean clone with the release bars.
+FAIL on slew. Run 19 is a whole make signoff of 9e62dec from a clean clone with the release bars,
+and run 20 one of a255627, whose flow read 2904783's files; the figures of both are the flow's final
+ones.
 
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overflow  DRC      cells, area               hold buffers
@@ -36,6 +38,7 @@ run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overfl
 17   72dcbc8        5          release run    +6.3      0.0       +2.4    1         0        156,483 placed            run 16's, no new buffer
 18   4d84505        5          sign-off run   +7.6      \-        +2.9    \-        0        156,483 placed            \-
 19   9e62dec        5          routed, GDS    -27.9     -56.3     +2.7    3         0        156,327 placed            8,967 tree, 5,934 route, 282 ECO
+20   a255627        5          sign-off run   +3.1      0.0       +3.6    0         \-       155,655 placed            7,679 tree, 4,198 route, 148 ECO
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:
@@ -86,6 +89,9 @@ Records:
   slew, and its cause.
 * r19_release.rst: release 1.1, the whole make signoff from a clean clone
   with the fanout limit and the slew margins.
+* r20_release.rst: the whole make signoff of the mended RTL from a clean
+  clone, with the ECO route's setup round taking the slowest stage that has
+  a stronger master.
 
 RTL changes after the freeze
 ============================
@@ -93,7 +99,7 @@ RTL changes after the freeze
 The RTL was frozen at commit 73666c2, whose last change gave the sequencer's
 acceptance order a reset. The later RTL changes, each with the report that
 called for it, are listed in the following table. Run 08 contains none of
-them, run 09 the first two, and runs 10 to 13 all of them.
+them, run 09 the first two, runs 10 to 19 the first four, and run 20 all of them.
 
 ==================  ===================================================================================================================  ===============================================================================
 commit              change                                                                                                               reason
@@ -102,6 +108,7 @@ commit              change                                                      
 960dd70             constant record and summary markers added at the output                                                              sign-off's rtl check: a constant bit had no netlist partner
 3143aa4 to b59f0d8  row clock gates on register files, two result bits per divider and root stage, narrower delay line, shared rotation  sign-off's size check: 160,920 logic cells against 150,000, then 146,046
 396ec67             bank selection of the statistics fronts registered one stage ahead                                                   worst placed and tree-stage setup paths of run 09 in the sum-of-squares trees
+c207440             held banks from the acceptance register for a newly taken buffer; acknowledge values kept through a core reset       a free map bank refused for a cycle; a read cut by rst_n ended OKAY with 0
 ==================  ===================================================================================================================  ===============================================================================
 
 The first two keep every port cycle-exact against the frozen RTL on all

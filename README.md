@@ -25,25 +25,26 @@ listed in runs/runs.rst, with a record for each.
 Release 1.0 (commit 4d84505) is not reproduced by a clean checkout. Its verdict, SIGNOFF PASS with
 the release bars in run 17, came from run 16's databases, reused up to the ECO route. A whole `make
 signoff` of 4d84505 from a clean clone (run 18, runs/r18_clean_checkout.rst) gave SIGNOFF FAIL on
-slew: 26 pins over the 0.32 ns limit at SS and 42 at FF (worst 0.349 ns), all on nets that fan the
-background finalizer's ring select bits out to its threshold muxes. The flow's extraction and views
-give sign-off's figures exactly. The cause is that the ECO route judged slew on the first route's
-wires and then routed every net again, and that a 105-load select on one buffer changes its slew by
-a fifth from one route to the next.
+slew. Commit 9e62dec fixed the slew (fanout limit, slew margins, final stage timed at three corners;
+doc/plan.rst, section 11.2), and its whole run from a clean clone (run 19, runs/r19_release.rst)
+missed setup at SS by 27.9 ps on one ring bank side's accumulator.
 
-Release 1.1 is not made. Commit 9e62dec limits signal nets to 32 loads at placement, holds slew
-margins of 20% and 25% of the limit before the first route and in the ECO route, and times the final
-stage at SS, TT and FF (doc/plan.rst, section 11.2). Run 19 (runs/r19_release.rst), its whole `make
-signoff` with the release bars from a clean clone with an empty build folder, fixed the slew: the
-final stage reads a worst slew of 0.315 ns at SS (a clock gate's output) and 0.230 ns at TT and FF,
-against run 18's 0.337, 0.334 and 0.349 ns. It missed setup at SS by 27.9 ps on three endpoints of
-one ring bank side's accumulator, behind the select register `select_read_2`, whose fanout tree
-adds a buffer level, and 113 ps of skew between two gated clock branches (runs/r19_release.rst,
-sections 3 and 4). Run 19's sign-off passed electrical (slew and capacitance at every corner in
-both modes), DRC, LVS and power, and failed slack on setup/func/SS with those three endpoints
-(-0.027941 ns), so its verdict is SIGNOFF FAIL. Clocks and IR passed too, and its routing group
-had not ended when this README was written (runs/r19_release.rst, section 7). Release 1.0 therefore stays the last release, with the
-reservation above.
+Run 20 (runs/r20_release.rst) is the whole `make signoff` of a255627 with the release bars, from a
+clean clone with an empty build folder. a255627 carries two RTL mends (c207440): the held map banks
+take a newly taken frame buffer's bank from the acceptance register until its gated field register
+loads it, and the acknowledge's error flag and read data are kept through a core reset, with a
+refusal after a core reset waiting 40 cycles. The bench's `map_switch` and `resets` runs test both
+(doc/plan.rst, section 12), and both tests fail on the RTL before c207440. The ECO route's setup
+round now takes each failing path's slowest stage that has a stronger master (2904783). The flow met
+timing at every corner: its final stage reads setup +3.1 ps at SS and hold +3.6 ps at FF, with a
+worst slew of 0.313 ns at SS.
+Run 20's sign-off with the release bars was still running when this README was written, and the
+groups that had ended passed (runs/r20_release.rst, section 6). Release 1.1 is made only if its
+verdict is SIGNOFF PASS; until then release 1.0 stays the last release, with the reservation above.
+
+The scripted trunk repair of flow/scripts/trunk_repair*.tcl and trunk_repair_drc.py is a probe, not a
+flow stage, and neither the build nor CI runs it. It runs on run 17's final database, which commit
+72dcbc8 builds (runs/r17_trunk_probe.rst), and was not applied to run 20.
 
 Closed:
 - Size: 146,046 logic cells in sign-off's size check against 150,000 at automaton depth 5 (run 13).
@@ -51,8 +52,12 @@ Closed:
   second review (C1 to C6); the plan brought to the fixed outline, with the placed size by unit,
   the clock tree budget against run 17, the layout margins and the grid's figures (doc/plan.rst,
   sections 1.1, 9.5, 10.4, 11.2 and 11.3).
-- Slew at every corner on a whole run from a clean checkout (run 19, flow's final stage, whose
+- Slew at every corner on whole runs from a clean checkout (runs 19 and 20, flow's final stage, whose
   extraction and views give sign-off's figures exactly on run 17's database).
+- Setup and hold at every corner at the flow's final stage of run 20 (+3.1 ps setup at SS, +3.6 ps
+  hold at FF); sign-off's figures are given above.
+- Clock insertion spread of `clk` at SS: 139.3 ps in run 20 against the plan's 170 ps (run 19 had
+  171.8 ps).
 - Bit-exact Python model with its own tests, and eleven generated cases in tests/cases.
 - RTL of every unit, and the self-checking testbench with twelve runs. Sign-off's lock, design,
   bench, coverage and mutant checks pass. The detect front, which sign-off's mutant draw leaves out
@@ -64,23 +69,22 @@ Closed:
   and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6 and M7.
 
 Open (signoff/pending holds the rule report's rows):
-- Setup at SS in run 19: -27.9 ps (above). The next step is the select register copied in the RTL,
-  so that each copy drives its share of the accumulator's AND gates without a tree, and the side's
-  two gated branches balanced against each other; either needs a whole run. A timing probe with the
-  launch flop as SDFHx4 in place reads +7.5 ps and no negative slack. The ECO route's setup round,
-  which only upsizes each path's slowest stage, stopped when it found no stronger master for the
-  stages it picked (runs/r19_release.rst, section 4).
-- Clock insertion spread of `clk` at SS in run 19: 171.8 ps against the plan's 170 ps (rule
-  report's skew item, which does not bound it).
-- Rule report: 161 clock-trunk shapes below M6 beyond pin access in run 19, 209 in run 17 (best 155
-  in run 14). Four attempts are behind it (signoff/pending). A fourth attempt, a scripted M7 bridge for each M5 jog on the
-  routed database, took run 17's 209 to 84 with the router's checker clean on the edited windows
-  (runs/r17_trunk_probe.rst). It is a probe, not yet a flow stage, and it leaves the low detours
-  and the pin-access wires that link two to four sinks of one net. The low-trunk-wire bad-input
-  case cannot show a failure while the item fails.
+- Sign-off of run 20: the verdict had not been read when this README was written (section above).
+- Rule report: 206 clock-trunk shapes below M6 beyond pin access on 2,107 trunk nets in run 20, 161
+  in run 19 and 209 in run 17 (best 155 in run 14). Four attempts are behind it (signoff/pending).
+  The fourth, a scripted M7 bridge for each M5 jog on the routed database, took run 17's 209 to 84
+  with the router's checker clean on the edited windows (runs/r17_trunk_probe.rst). It is a probe,
+  not a flow stage, and it leaves the low detours and the pin-access wires that link two to four
+  sinks of one net. The low-trunk-wire bad-input case cannot show a failure while the item fails.
 - `make handoff` ends with an error after writing every view, because the rule report fails. The
   hand-off described in doc/integration.rst is release 1.0's, from run 17; it was not rebuilt from
-  run 19, which made no release.
+  run 20.
+- Known weaknesses of the mends in c207440. The refusal's 40 cycles cover three `pclk` periods only
+  at the specified clocks (10 ns and 909 ps); a slower `pclk` or a faster `clk` would shorten the
+  margin. The held banks reach the map port two cycles after the frame table; this is not visible at
+  the ports, because two APB accesses reach the core at least three `pclk` periods apart. On the RTL
+  before the mend, the swept map writes of `map_switch` hit the defect once (one write refused, and
+  its row read back wrong), so that test's failure on the old RTL rests on a narrow window.
 
 ## Releases
 
@@ -98,8 +102,8 @@ Timing, slew, IR and power figures are sign-off's on run 17's extracted final da
 report's figures the project's own script's on the same database, unless the row says otherwise;
 runs/runs.rst lists every run. Commit 72dcbc8 stands for run 17: run 16's stages to the ECO route
 (9b40537 and 7267432), with the PDN ECO, final stage and sign-off of 72dcbc8. These are release
-1.0's figures, which a clean checkout did not reproduce (run 18). Rows marked run 19 give that run's
-figures from the flow's final stage and the rule report, on commit 9e62dec.
+1.0's figures, which a clean checkout did not reproduce (run 18). Rows marked run 19 or run 20 give
+that run's figures from the flow's final stage and the rule report, on commit 9e62dec or a255627.
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
@@ -108,27 +112,27 @@ figures from the flow's final stage and the rule report, on commit 9e62dec.
 | automaton depth | 5 to 9, nearest 50,000 cells | 5 | run 01 | 1538866 |
 | synthesized logic cells | at most 150,000 | 146,046 (size check) | run 13 | 813f4c7 |
 | outline | die area at most 88,200 um2 | 325.134 x 271.080 um, 88,137 um2 | run 13 | 813f4c7 |
-| placed cells | about 50,000 planned | 156,483 (doc/plan.rst, section 1.1: 156,241 in run 13) | runs 14 and 16 | dfe7a35, 9b40537 |
-| setup WNS at SS 0.63 V 100 C, func | slack at least 0 | +6.3 ps; -27.9 ps in run 19 | runs 17, 19 | 72dcbc8, 9e62dec |
-| setup WNS at TT, FF, func | slack at least 0 | +136.1, +196.4 ps | run 17 | 72dcbc8 |
-| hold WNS at FF, TT, SS, func | slack at least 0 | +2.4, +7.2, +11.5 ps | run 17 | 72dcbc8 |
+| placed cells | about 50,000 planned | 156,483 (doc/plan.rst, section 1.1: 156,241 in run 13); 155,655 in run 20 | runs 14, 16, 20 | dfe7a35, 9b40537, a255627 |
+| setup WNS at SS 0.63 V 100 C, func | slack at least 0 | +6.3 ps; -27.9 ps in run 19; +3.1 ps in run 20 | runs 17, 19, 20 | 72dcbc8, 9e62dec, a255627 |
+| setup WNS at TT, FF, func | slack at least 0 | +136.1, +196.4 ps; +147.6, +209.6 ps in run 20 | runs 17, 20 | 72dcbc8, a255627 |
+| hold WNS at FF, TT, SS, func | slack at least 0 | +2.4, +7.2, +11.5 ps; +3.6, +4.3, +3.3 ps in run 20 | runs 17, 20 | 72dcbc8, a255627 |
 | hold WNS in shift | slack at least 0 | +2.4, +7.2, +11.5 ps_SHIFT | run 17 | 72dcbc8 |
-| slew, capacitance | 0.32 ns, Liberty limits | none over (worst 0.315 ns at SS); run 18: 26 pins over at SS, worst 0.349 ns at FF; run 19: 0.315 ns at SS, 0.230 ns at TT and FF | runs 17, 18, 19 | 72dcbc8, 4d84505, 9e62dec |
+| slew, capacitance | 0.32 ns, Liberty limits | none over (worst 0.315 ns at SS); run 18: 26 pins over at SS, worst 0.349 ns at FF; run 19: 0.315 ns at SS, 0.230 ns at TT and FF; run 20: 0.313 ns at SS, 0.233 and 0.235 ns at TT and FF | runs 17, 18, 19, 20 | 72dcbc8, 4d84505, 9e62dec, a255627 |
 | port skew from the mean arrival | at most 45.45 ps | 30.3 ps at SS | run 17 | 72dcbc8 |
 | clock pin transition | at most 60 ps | 57.0 ps at TT | run 17 | 72dcbc8 |
-| clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 462.9, 546.1, 607.3 ps; spread 144.4 ps; run 19: 457.4, 544.6, 629.1 ps, spread 171.8 ps | runs 17, 19, rule report | 72dcbc8, 9e62dec |
-| hold buffers | reported | 9,010 at the tree (repair's message), 4,567 in the route repair, 257 in the ECO route | run 16 | 9b40537+3 |
-| global route overflow | none before detailed route | 1 (M2) | run 16 | 9b40537 |
-| router violations | none | 0 after the first route and after the ECO route | run 16 | 9b40537+3 |
+| clk insertion at SS (min, mean, max) | mean at most 600 ps, spread at most 170 ps (doc/plan.rst, section 9.5) | 462.9, 546.1, 607.3 ps; spread 144.4 ps; run 19: 457.4, 544.6, 629.1 ps, spread 171.8 ps; run 20: 433.0, 506.3, 572.3 ps, spread 139.3 ps | runs 17, 19, 20, rule report | 72dcbc8, 9e62dec, a255627 |
+| hold buffers | reported | 9,010 at the tree (repair's message), 4,567 in the route repair, 257 in the ECO route; run 20: 7,679, 4,198 and 148 | runs 16, 20 | 9b40537+3, a255627 |
+| global route overflow | none before detailed route | 1 (M2); 0 in run 20 | runs 16, 20 | 9b40537, a255627 |
+| router violations | none | 0 after the first route and after the ECO route, in runs 16 and 20 | runs 16, 20 | 9b40537+3, a255627 |
 | DRC | no class beyond a stock block's | pass (0 markers beyond a stock block's) | run 17 | 72dcbc8 |
 | LVS | clean | pass | run 17 | 72dcbc8 |
 | routing check | clean | pass | run 17 | 72dcbc8 |
 | static IR drop from the die's feed points | at most 2% per rail | 1.84% VDD, 1.82% VSS (52 and 54 feed points; whole straps fed: 1.45% in run 16) | run 17 | 72dcbc8 |
 | power on the workload | reported, SRAMs at 26.8 mW | 55.97 mW at TT | run 17 | 72dcbc8 |
-| SLVT share | at most 35% | 8.9% | run 17, rule report | 72dcbc8 |
-| utilization, final | reported | 51.7% | run 17, rule report | 72dcbc8 |
-| clock trunk below M6 beyond pin access | none | 209 shapes on 2,677 trunk nets, all under 1.9 um; 161 on 2,645 in run 19 | runs 17, 19, rule report | 72dcbc8, 9e62dec |
-| padding, reserved tracks | no violation | none, none | run 17, rule report | 72dcbc8 |
+| SLVT share | at most 35% | 8.9%; 10.5% in run 20 | runs 17, 20, rule report | 72dcbc8, a255627 |
+| utilization, final | reported | 51.7%; 50.9% in run 20 | runs 17, 20, rule report | 72dcbc8, a255627 |
+| clock trunk below M6 beyond pin access | none | 209 shapes on 2,677 trunk nets, all under 1.9 um; 161 on 2,645 in run 19; 206 on 2,107 in run 20 | runs 17, 19, 20, rule report | 72dcbc8, 9e62dec, a255627 |
+| padding, reserved tracks | no violation | none, none, in runs 17 and 20 | runs 17, 20, rule report | 72dcbc8, a255627 |
 | scan shift, reset simulation | pass | pass, pass | run 17 | 72dcbc8 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed) on reused databases; SIGNOFF FAIL on slew from a clean checkout (run 18) | runs 17, 18 | 72dcbc8, 4d84505 |
 
@@ -147,8 +151,9 @@ nothing, writes the SRAM views that sign-off reads, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through a quick placement in build/ci_flow, runs
 `signoff run --early` on that database, runs the floorplan check and shows it failing on seven bad
 inputs, and ends with a line `N passed, N failed`. The pytest step also tests the feed-point and SRAM
-view generators against bad inputs. CI aims at 20 minutes: a clean clone of 9e62dec took about 1,300 s
-with 4 threads while run 19's placement ran beside it, and one of cef6f5a 1,083 s on an idle machine. The
+view generators against bad inputs. CI aims at 20 minutes: a clean clone of 0dbb3ef took about 1,520 s
+with 4 threads (11 passed, 0 failed) while run 20's final stage and sign-off ran beside it, and one
+of cef6f5a 1,083 s on an idle machine. The
 simulations (about 9 minutes) and the quick placement (about 14) run side by side and take most of
 it; the quick placement leaves out the timing-driven passes, so its timing is not the flow's.
 
