@@ -101,7 +101,8 @@ The worst setup path after the ECO route is the detect front's, from
 is thin, and the buffer chain is where the next run would gain.
 
 The layout by unit is drawn in runs/images/r20_regions.png and the clock
-trunk in runs/images/r20_trunk.png (``make region-image``).
+trunk in runs/images/r20_trunk.png, and the supply straps in
+runs/images/r20_supply.png (``make region-image``).
 
 4. Rule report and clock tree
 =============================

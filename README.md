@@ -8,13 +8,12 @@ and sends a background-subtracted 5 x 5 record per peak and a summary per frame 
 AXI4-Stream. It is one flat block, `brisk_pkf`, on ASAP7 with 14 SRAM macros, in a fixed outline of
 325.134 x 271.080 um.
 
-![units of the final layout](runs/images/r16_regions.png)
+![units of the final layout](runs/images/r20_regions.png)
 
-The picture shows the final database by unit, drawn by flow/scripts/region_image.py
-(`make region-image`, generated) from run 16's database; run 17's cells are the same, and its
-picture is equal byte for byte. The SRAMs are dark grey, the via keep-out on the west edge is
-hatched, and the legend names the units. The supply straps of run 17 are drawn in
-runs/images/r17_supply.png and the clock trunk on M6 and M7 in runs/images/r16_trunk.png.
+The picture shows run 20's final database by unit, drawn by flow/scripts/region_image.py (`make
+region-image`, generated). The SRAMs are dark grey, the via keep-out on the west edge is hatched, and
+the legend names the units. The supply straps of run 20 are drawn in runs/images/r20_supply.png and
+the clock trunk on M6 and M7 in runs/images/r20_trunk.png.
 
 The specification is doc/plan.rst. The ports and registers are in doc/interface.rst, the review
 findings in doc/design_review.rst and the die integration notes in doc/integration.rst. Every run is
