@@ -145,7 +145,8 @@ flow time                       15,085 s        15,093 s
 ===========
 
 Sign-off's lines for the groups that had ended when this record was
-committed (``signoff run --release``, 12 threads) are::
+committed (``signoff run --release``, 12 threads, started after the flow)
+are::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 51 s
@@ -154,9 +155,32 @@ committed (``signoff run --release``, 12 threads) are::
    PASS  bench        16 of 16 items passed, 134 s
    PASS  coverage     3 of 3 items passed, 213 s
    PASS  equiv        6 of 6 items passed, 273 s
+   PASS  mutants      3 of 3 items passed, 619 s
+   PASS  lvs          7 of 7 items passed, 1083 s
+   PASS  gatesim      24 of 24 items passed, 1689 s
+   PASS  crossings    8 of 8 items passed, 1880 s
+   PASS  rtl          7 of 7 items passed, 1892 s
+   PASS  drc          3 of 3 items passed, 1928 s
+   PASS  grid         7 of 7 items passed, 2679 s
+   PASS  placement    4 of 4 items passed, 2694 s
+   PASS  power        4 of 4 items passed, 2903 s
+   PASS  macros       15 of 15 items passed, 3831 s
+   PASS  electrical   13 of 13 items passed, 4512 s
+   PASS  parasitics   3 of 3 items passed, 4519 s
+   PASS  corners      11 of 11 items passed, 4526 s
+   PASS  slack        36 of 36 items passed, 4526 s
+
+Slack passes on all 36 items, so setup and hold are met in both modes at
+every corner on sign-off's own extraction, and electrical passes at every
+corner. The bench and gatesim checks include the new sweeps of
+``map_switch`` and ``resets``. The mutant check's five survivors are those
+its notes name, and the DRC deck ran on 185 of the die's 924 windows, as
+sign-off draws them.
 
 7. Not done or not checked
 ==========================
 
-The rest of sign-off had not ended when this record was committed. The
+The exceptions, constrained, clocks, sdc, IR and routing groups had not
+ended when this record was committed, so the run has no verdict yet, and
+release 1.1 is not made. The power and IR figures were not read. The
 hand-off was not rebuilt from run 20.

@@ -38,7 +38,7 @@ run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overfl
 17   72dcbc8        5          release run    +6.3      0.0       +2.4    1         0        156,483 placed            run 16's, no new buffer
 18   4d84505        5          sign-off run   +7.6      \-        +2.9    \-        0        156,483 placed            \-
 19   9e62dec        5          routed, GDS    -27.9     -56.3     +2.7    3         0        156,327 placed            8,967 tree, 5,934 route, 282 ECO
-20   a255627        5          sign-off run   +3.1      0.0       +3.6    0         \-       155,655 placed            7,679 tree, 4,198 route, 148 ECO
+20   a255627        5          sign-off run   +3.1      0.0       +3.6    0         0        155,655 placed            7,679 tree, 4,198 route, 148 ECO
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:

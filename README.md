@@ -37,9 +37,11 @@ refusal after a core reset waiting 40 cycles. The bench's `map_switch` and `rese
 round now takes each failing path's slowest stage that has a stronger master (2904783). The flow met
 timing at every corner: its final stage reads setup +3.1 ps at SS and hold +3.6 ps at FF, with a
 worst slew of 0.313 ns at SS.
-Run 20's sign-off with the release bars was still running when this README was written, and the
-groups that had ended passed (runs/r20_release.rst, section 6). Release 1.1 is made only if its
-verdict is SIGNOFF PASS; until then release 1.0 stays the last release, with the reservation above.
+Run 20's sign-off with the release bars was still running when this README was written. The 21
+groups that had ended passed, slack (36 of 36 items) and electrical (13 of 13) among them, with DRC,
+LVS, gatesim and power (runs/r20_release.rst, section 6). The exceptions, constrained, clocks, sdc,
+IR and routing groups had not ended, so run 20 has no verdict and release 1.1 is not made. Release
+1.0 stays the last release, with the reservation above.
 
 The scripted trunk repair of flow/scripts/trunk_repair*.tcl and trunk_repair_drc.py is a probe, not a
 flow stage, and neither the build nor CI runs it. It runs on run 17's final database, which commit
@@ -53,8 +55,8 @@ Closed:
   sections 1.1, 9.5, 10.4, 11.2 and 11.3).
 - Slew at every corner on whole runs from a clean checkout (runs 19 and 20, flow's final stage, whose
   extraction and views give sign-off's figures exactly on run 17's database).
-- Setup and hold at every corner at the flow's final stage of run 20 (+3.1 ps setup at SS, +3.6 ps
-  hold at FF); sign-off's figures are given above.
+- Setup and hold at every corner in run 20: the flow's final stage reads +3.1 ps setup at SS and
+  +3.6 ps hold at FF, and sign-off's slack group passes all 36 items.
 - Clock insertion spread of `clk` at SS: 139.3 ps in run 20 against the plan's 170 ps (run 19 had
   171.8 ps).
 - Bit-exact Python model with its own tests, and eleven generated cases in tests/cases.
@@ -68,7 +70,8 @@ Closed:
   and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6 and M7.
 
 Open (signoff/pending holds the rule report's rows):
-- Sign-off of run 20: the verdict had not been read when this README was written (section above).
+- Sign-off of run 20: the exceptions, constrained, clocks, sdc, IR and routing groups and the verdict
+  had not been read when this README was written (section above).
 - Rule report: 206 clock-trunk shapes below M6 beyond pin access on 2,107 trunk nets in run 20, 161
   in run 19 and 209 in run 17 (best 155 in run 14). Four attempts are behind it (signoff/pending).
   The fourth, a scripted M7 bridge for each M5 jog on the routed database, took run 17's 209 to 84
@@ -93,6 +96,7 @@ Each release is named by its commit; the landed history carries no tag.
 |---|---|---|---|
 | 1.0 | 4d84505 (design at 72dcbc8) | 17 | SIGNOFF PASS with the release bars (29 passed), but on run 16's databases reused up to the ECO route. A clean checkout of 4d84505 (run 18) gave SIGNOFF FAIL on slew. |
 | 1.1, not made | 9e62dec | 19 | Whole run from a clean clone with the release bars. Sign-off's electrical check passes at every corner; setup/func/SS fails by 27.9 ps on 3 endpoints, so SIGNOFF FAIL. |
+| 1.1, not made | a255627 | 20 | Whole run from a clean clone with the release bars. 21 groups passed, slack and electrical among them; six groups had not ended when this README was written, so there is no verdict yet. |
 
 ## Targets and results
 
@@ -123,8 +127,8 @@ that run's figures from the flow's final stage and the rule report, on commit 9e
 | hold buffers | reported | 9,010 at the tree (repair's message), 4,567 in the route repair, 257 in the ECO route; run 20: 7,679, 4,198 and 148 | runs 16, 20 | 9b40537+3, a255627 |
 | global route overflow | none before detailed route | 1 (M2); 0 in run 20 | runs 16, 20 | 9b40537, a255627 |
 | router violations | none | 0 after the first route and after the ECO route, in runs 16 and 20 | runs 16, 20 | 9b40537+3, a255627 |
-| DRC | no class beyond a stock block's | pass (0 markers beyond a stock block's) | run 17 | 72dcbc8 |
-| LVS | clean | pass | run 17 | 72dcbc8 |
+| DRC | no class beyond a stock block's | pass (0 markers beyond a stock block's), in runs 17 and 20 | runs 17, 20 | 72dcbc8, a255627 |
+| LVS | clean | pass, in runs 17 and 20 | runs 17, 20 | 72dcbc8, a255627 |
 | routing check | clean | pass | run 17 | 72dcbc8 |
 | static IR drop from the die's feed points | at most 2% per rail | 1.84% VDD, 1.82% VSS (52 and 54 feed points; whole straps fed: 1.45% in run 16) | run 17 | 72dcbc8 |
 | power on the workload | reported, SRAMs at 26.8 mW | 55.97 mW at TT | run 17 | 72dcbc8 |
@@ -133,7 +137,7 @@ that run's figures from the flow's final stage and the rule report, on commit 9e
 | clock trunk below M6 beyond pin access | none | 209 shapes on 2,677 trunk nets, all under 1.9 um; 161 on 2,645 in run 19; 206 on 2,107 in run 20 | runs 17, 19, 20, rule report | 72dcbc8, 9e62dec, a255627 |
 | padding, reserved tracks | no violation | none, none, in runs 17 and 20 | runs 17, 20, rule report | 72dcbc8, a255627 |
 | scan shift, reset simulation | pass | pass, pass | run 17 | 72dcbc8 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed) on reused databases; SIGNOFF FAIL on slew from a clean checkout (run 18) | runs 17, 18 | 72dcbc8, 4d84505 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed) on reused databases; SIGNOFF FAIL on slew from a clean checkout (run 18); run 20: 21 groups passed, six not ended, no verdict | runs 17, 18, 20 | 72dcbc8, 4d84505, a255627 |
 
 ## Tools
 
