@@ -12,7 +12,8 @@ at 2904783. Commit a255627, which changes only the bench and the
 specification's test table, was pulled into it during the clock tree
 stage, so the flow read 2904783's files and sign-off reads a255627's. No
 other job ran beside either detailed route. A CI test started beside the
-first detailed route was stopped after a minute, with the route at 46 GB.
+first detailed route was stopped after a minute, with 41 GB of memory
+in use.
 
 Run 20 carries two RTL mends and one flow change, given in the following
 table.
