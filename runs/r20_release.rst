@@ -9,8 +9,8 @@ Run 20 is a whole ``make signoff THREADS=14 SIGNOFF_ARGS=--release`` in a
 fresh clone beside the main checkout, with an empty build folder on a new
 machine, no database copied in, and a 16 GB swap file. The clone was made
 at 2904783. Commit a255627, which changes only the bench and the
-specification's test table, was pulled into it during the clock tree
-stage, so the flow read 2904783's files and sign-off reads a255627's. No
+specification's test table, was pulled into it during the first detailed
+route, so the flow read 2904783's files and sign-off reads a255627's. No
 other job ran beside either detailed route. A CI test started beside the
 first detailed route was stopped after a minute, with 41 GB of memory
 in use.
