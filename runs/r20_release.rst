@@ -170,6 +170,7 @@ are::
    PASS  parasitics   3 of 3 items passed, 4519 s
    PASS  corners      11 of 11 items passed, 4526 s
    PASS  slack        36 of 36 items passed, 4526 s
+   PASS  ir           2 of 2 items passed, 4900 s
 
 Slack passes on all 36 items, so setup and hold are met in both modes at
 every corner on sign-off's own extraction, and electrical passes at every
@@ -181,7 +182,7 @@ sign-off draws them.
 7. Not done or not checked
 ==========================
 
-The exceptions, constrained, clocks, sdc, IR and routing groups had not
+The exceptions, constrained, clocks, sdc and routing groups had not
 ended when this record was committed, so the run has no verdict yet, and
-release 1.1 is not made. The power and IR figures were not read. The
+release 1.1 is not made. The power and IR figures were not read from sign-off's reports. The
 hand-off was not rebuilt from run 20.

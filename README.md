@@ -37,10 +37,10 @@ refusal after a core reset waiting 40 cycles. The bench's `map_switch` and `rese
 round now takes each failing path's slowest stage that has a stronger master (2904783). The flow met
 timing at every corner: its final stage reads setup +3.1 ps at SS and hold +3.6 ps at FF, with a
 worst slew of 0.313 ns at SS.
-Run 20's sign-off with the release bars was still running when this README was written. The 21
+Run 20's sign-off with the release bars was still running when this README was written. The 22
 groups that had ended passed, slack (36 of 36 items) and electrical (13 of 13) among them, with DRC,
-LVS, gatesim and power (runs/r20_release.rst, section 6). The exceptions, constrained, clocks, sdc,
-IR and routing groups had not ended, so run 20 has no verdict and release 1.1 is not made. Release
+LVS, gatesim, power and IR (runs/r20_release.rst, section 6). The exceptions, constrained, clocks,
+sdc and routing groups had not ended, so run 20 has no verdict and release 1.1 is not made. Release
 1.0 stays the last release, with the reservation above.
 
 The scripted trunk repair of flow/scripts/trunk_repair*.tcl and trunk_repair_drc.py is a probe, not a
@@ -70,7 +70,7 @@ Closed:
   and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6 and M7.
 
 Open (signoff/pending holds the rule report's rows):
-- Sign-off of run 20: the exceptions, constrained, clocks, sdc, IR and routing groups and the verdict
+- Sign-off of run 20: the exceptions, constrained, clocks, sdc and routing groups and the verdict
   had not been read when this README was written (section above).
 - Rule report: 206 clock-trunk shapes below M6 beyond pin access on 2,107 trunk nets in run 20, 161
   in run 19 and 209 in run 17 (best 155 in run 14). Four attempts are behind it (signoff/pending).
@@ -96,7 +96,7 @@ Each release is named by its commit; the landed history carries no tag.
 |---|---|---|---|
 | 1.0 | 4d84505 (design at 72dcbc8) | 17 | SIGNOFF PASS with the release bars (29 passed), but on run 16's databases reused up to the ECO route. A clean checkout of 4d84505 (run 18) gave SIGNOFF FAIL on slew. |
 | 1.1, not made | 9e62dec | 19 | Whole run from a clean clone with the release bars. Sign-off's electrical check passes at every corner; setup/func/SS fails by 27.9 ps on 3 endpoints, so SIGNOFF FAIL. |
-| 1.1, not made | a255627 | 20 | Whole run from a clean clone with the release bars. 21 groups passed, slack and electrical among them; six groups had not ended when this README was written, so there is no verdict yet. |
+| 1.1, not made | a255627 | 20 | Whole run from a clean clone with the release bars. 22 groups passed, slack and electrical among them; five groups had not ended when this README was written, so there is no verdict yet. |
 
 ## Targets and results
 
@@ -137,7 +137,7 @@ that run's figures from the flow's final stage and the rule report, on commit 9e
 | clock trunk below M6 beyond pin access | none | 209 shapes on 2,677 trunk nets, all under 1.9 um; 161 on 2,645 in run 19; 206 on 2,107 in run 20 | runs 17, 19, 20, rule report | 72dcbc8, 9e62dec, a255627 |
 | padding, reserved tracks | no violation | none, none, in runs 17 and 20 | runs 17, 20, rule report | 72dcbc8, a255627 |
 | scan shift, reset simulation | pass | pass, pass | run 17 | 72dcbc8 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed) on reused databases; SIGNOFF FAIL on slew from a clean checkout (run 18); run 20: 21 groups passed, six not ended, no verdict | runs 17, 18, 20 | 72dcbc8, 4d84505, a255627 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 passed) on reused databases; SIGNOFF FAIL on slew from a clean checkout (run 18); run 20: 22 groups passed, five not ended, no verdict | runs 17, 18, 20 | 72dcbc8, 4d84505, a255627 |
 
 ## Tools
 
