@@ -9,7 +9,7 @@ THREADS    ?= 8
 BUILD      := build
 
 .PHONY: all test cases model-test macro-libs function mutants coverage \
-        synth floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco finish gds views final handoff \
+        synth floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco drc-eco finish gds views final handoff \
         abstract-cases grt image check floorplan-cases early signoff clean
 
 all: place
@@ -45,7 +45,7 @@ coverage: macro-libs
 # Physical flow
 # ----------------------------------------------------------------------
 
-synth floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco finish gds views final handoff \
+synth floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco drc-eco finish gds views final handoff \
 abstract-cases grt image check floorplan-cases:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 

@@ -42,7 +42,7 @@ run_gui = cd $(ROOT) && QT_QPA_PLATFORM=offscreen timeout 7200 $(OPENROAD) -no_i
 # Stages
 # ======================================================================
 
-.PHONY: all synth scan floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco finish gds views final \
+.PHONY: all synth scan floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco drc-eco finish gds views final \
         handoff abstract-cases grt image check floorplan-cases ci flow-ci floorplan-check clean
 
 all: final
@@ -59,6 +59,7 @@ route:     $(BUILD)/5_3_route.odb
 eco:       $(BUILD)/5_4_eco.odb
 eco-route: $(BUILD)/5_5_eco_route.odb
 pdn-eco:   $(BUILD)/5_6_pdn_eco.odb
+drc-eco:   $(BUILD)/5_7_drc_eco.odb
 finish:    $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 final:     gds views
@@ -124,7 +125,11 @@ $(BUILD)/5_5_eco_route.odb: $(BUILD)/5_4_eco.odb $(FLOW)/scripts/eco_route.tcl $
 $(BUILD)/5_6_pdn_eco.odb: $(BUILD)/5_5_eco_route.odb $(FLOW)/scripts/pdn_eco.tcl $(SETTINGS)
 	$(call run_openroad,pdn_eco,5_6_pdn_eco)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_6_pdn_eco.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
+# The nets of listed router-rule markers routed again
+$(BUILD)/5_7_drc_eco.odb: $(BUILD)/5_6_pdn_eco.odb $(FLOW)/scripts/drc_eco.tcl $(FLOW)/drc_eco_settings.tcl $(SETTINGS)
+	$(call run_openroad,drc_eco,5_7_drc_eco)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_7_drc_eco.odb $(FLOW)/scripts/finish.tcl $(SETTINGS) $(SDC)
 	$(call run_openroad,finish,6_final)
 
 # ======================================================================

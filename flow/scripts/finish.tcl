@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
-open_stage 5_6_pdn_eco $corners
+open_stage 5_7_drc_eco $corners
 
 set block [ord::get_db_block]
 set_parasitics

@@ -175,6 +175,7 @@ it; the quick placement leaves out the timing-driven passes, so its timing is no
 | `make eco` | setup repair on the extracted routed database by threshold-voltage swaps |
 | `make eco-route` | hold buffers and slew repair on the extracted routed database, routed again |
 | `make pdn-eco` | more M8 straps of each rail on the routed database, for the die's feed points |
+| `make drc-eco` | the nets of the router-rule markers listed in flow/drc_eco_settings.tcl routed again, checked by the router's checker |
 | `make final` | fill, final netlist, SPEF, SDC, GDS and the database's views |
 | `make handoff` | the hand-off to die integration in build/flow/handoff (doc/integration.rst) |
 | `make region-image` | pictures of the units, supply straps and clock trunk of the final database |
