@@ -145,44 +145,98 @@ flow time                       15,085 s        15,093 s
 6. Sign-off
 ===========
 
-Sign-off's lines for the groups that had ended when this record was
-committed (``signoff run --release``, 12 threads, started after the flow)
-are::
+The sign-off run that ``make signoff`` started after the flow was cut
+before its last groups ended. It was run again with the same command
+(``signoff run signoff/brisk_pkf.toml --release -j 12``) in the same
+clone, on the same final database, and took 8,853 s. Beside it ran the
+hand-off's views and rule report (``make handoff``) and the gate-level
+bad inputs, which the cut had also stopped. Its lines are::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 51 s
-   PASS  size         2 of 2 items passed, 53 s
-   PASS  structure    7 of 7 items passed, 106 s
-   PASS  bench        16 of 16 items passed, 134 s
-   PASS  coverage     3 of 3 items passed, 213 s
-   PASS  equiv        6 of 6 items passed, 273 s
-   PASS  mutants      3 of 3 items passed, 619 s
-   PASS  lvs          7 of 7 items passed, 1083 s
-   PASS  gatesim      24 of 24 items passed, 1689 s
-   PASS  crossings    8 of 8 items passed, 1880 s
-   PASS  rtl          7 of 7 items passed, 1892 s
-   PASS  drc          3 of 3 items passed, 1928 s
-   PASS  grid         7 of 7 items passed, 2679 s
-   PASS  placement    4 of 4 items passed, 2694 s
-   PASS  power        4 of 4 items passed, 2903 s
-   PASS  macros       15 of 15 items passed, 3831 s
-   PASS  electrical   13 of 13 items passed, 4512 s
-   PASS  parasitics   3 of 3 items passed, 4519 s
-   PASS  corners      11 of 11 items passed, 4526 s
-   PASS  slack        36 of 36 items passed, 4526 s
-   PASS  ir           2 of 2 items passed, 4900 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  design       14 of 14 items passed, 89 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  bench        16 of 16 items passed, 137 s
+   PASS  coverage     3 of 3 items passed, 222 s
+   PASS  equiv        6 of 6 items passed, 260 s
+   PASS  grid         7 of 7 items passed, 578 s
+   PASS  mutants      3 of 3 items passed, 650 s
+   PASS  gatesim      24 of 24 items passed, 1703 s
+   PASS  rtl          7 of 7 items passed, 1789 s
+   PASS  drc          3 of 3 items passed, 1863 s
+   PASS  power        4 of 4 items passed, 2294 s
+   PASS  placement    4 of 4 items passed, 2302 s
+   PASS  electrical   13 of 13 items passed, 3529 s
+   PASS  parasitics   3 of 3 items passed, 3539 s
+   PASS  corners      11 of 11 items passed, 3546 s
+   PASS  slack        36 of 36 items passed, 3548 s
+   PASS  lvs          7 of 7 items passed, 4108 s
+   PASS  ir           2 of 2 items passed, 5727 s
+   PASS  crossings    8 of 8 items passed, 5801 s
+   PASS  macros       15 of 15 items passed, 5917 s
+   PASS  exceptions   3 of 3 items passed, 7018 s
+   PASS  constrained  19 of 19 items passed, 7020 s
+   PASS  clocks       16 of 16 items passed, 7020 s
+   PASS  sdc          21 of 21 items passed, 7020 s
+   FAIL  routing      5 of 6 items passed, 8853 s
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: clknet_leaf_18_u_detect_front.u_array.g_stage[2].g_cell[0].u_cell.clk and net18858 at 165.879 92.403 um
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       17 of 19 items passed, 0 s
+           fail cell_area_um2: 27316, recorded as 28009 (within 560)
+           fail power_mw: 54.34, recorded as 55.974 (within 1.12)
+   figures: ... cell_area_um2=27316 wire_length_um=1.4953e+06 power_mw=54.34 period_ns=0.909 setup_slack_ns=0.003085 hold_slack_ns=0.003297 ...
+   SIGNOFF FAIL brisk_pkf (not signed off): 27 passed; failed: routing, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Slack passes on all 36 items, so setup and hold are met in both modes at
-every corner on sign-off's own extraction, and electrical passes at every
-corner. The bench and gatesim checks include the new sweeps of
-``map_switch`` and ``resets``. The mutant check's five survivors are those
-its notes name, and the DRC deck ran on 185 of the die's 924 windows, as
-sign-off draws them.
+The routing folder's path is shortened here. Run 20 is therefore not
+signed off, and release 1.1 is not made from it. The two misses are:
+
+- routing: one M3 corner spacing between the signal net ``net18858`` and
+  the clock leaf net of the detect front's stage-2 cell 0. The ECO route's
+  own count of violations was 0. The router's checker, run in a 10 um
+  window on the ECO route's database and on the final one, marks it too,
+  so it came from the ECO route and not from the PDN ECO or the fill.
+- record: runs/signoff.csv still held run 17's cell area and power. The
+  mended RTL and run 20's layout moved both beyond their 2%, and a
+  release run does not record figures. A run of ``--only
+  placement,power --record`` on run 20's database renews them (run 21,
+  runs/r21_drc_eco.rst).
+
+Every other group passed, slack (36 of 36 items) and electrical (13 of
+13) among them, with DRC, LVS, gatesim, power and IR. The bench and
+gatesim checks include the new sweeps of ``map_switch`` and ``resets``.
+The DRC deck ran on 185 of the die's 924 windows, as sign-off draws them.
+
+The project's own scripts on the final database, beside the two sign-off
+runs, gave::
+
+   FAIL final_rules (454 s)
+   FAIL final_rules_bad_inputs (1541 s)
+   PASS scan_shift (2305 s)
+   PASS reset_xsim (38 s)
+   BAD INPUTS PASS (gate_bad_inputs, run again after the cut)
+
+The rule report fails on the trunk item only (section 4), and its bad
+inputs show six of seven cases failing as they should; the low-trunk-wire
+case shows nothing while the item already fails on the database.
 
 7. Not done or not checked
 ==========================
 
-The exceptions, constrained, clocks, sdc and routing groups had not
-ended when this record was committed, so the run has no verdict yet, and
-release 1.1 is not made. The power and IR figures were not read from sign-off's reports. The
-hand-off was not rebuilt from run 20.
+Run 20 has the verdict SIGNOFF FAIL on routing and record, so release 1.1
+is not made from it. The hand-off's views and rule report were built from
+run 20's database by ``make handoff`` beside the sign-off run, but the
+hand-off was not completed or published, and doc/integration.rst still
+describes release 1.0's.
+
+Sign-off's report of this run also gives the figures in the following
+table, which the README's targets table quotes.
+
+===========================================  =====================================
+figure                                       run 20, sign-off
+===========================================  =====================================
+static IR drop, VDD and VSS                  1.567% (11.0 mV), 1.901% (13.3 mV)
+power on the workload, at TT                 54.34 mW (SRAMs 26.93 mW)
+port skew of clk from the mean, func, SS     20.3 ps (at most 45.45 ps)
+clock pin transition, TT                     48.8 ps (at most 60 ps)
+wire length, vias                            1,495,269 um, 1,866,795
+===========================================  =====================================
