@@ -225,8 +225,8 @@ case shows nothing while the item already fails on the database.
 Run 20 has the verdict SIGNOFF FAIL on routing and record, so release 1.1
 is not made from it. The hand-off's views and rule report were built from
 run 20's database by ``make handoff`` beside the sign-off run, but the
-hand-off was not completed or published, and doc/integration.rst still
-describes release 1.0's.
+hand-off was not completed from run 20; doc/integration.rst describes run
+21's (runs/r21_drc_eco.rst).
 
 Sign-off's report of this run also gives the figures in the following
 table, which the README's targets table quotes.

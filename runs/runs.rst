@@ -15,7 +15,9 @@ sign-off of 72dcbc8, with the die's feed points in the IR analysis. Run 18 is a 
 of 4d84505 from a clean clone, whose figures are the flow's final ones and whose verdict is SIGNOFF
 FAIL on slew. Run 19 is a whole make signoff of 9e62dec from a clean clone with the release bars,
 and run 20 one of a255627, whose flow read 2904783's files; the figures of both are the flow's final
-ones.
+ones, and run 20's verdict is SIGNOFF FAIL on routing and record. Run 21 is run 20's layout to the PDN
+ECO with the DRC ECO stage, final stage and sign-off of ff5f981, and its verdict with the release
+bars is SIGNOFF PASS; its figures are sign-off's.
 
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overflow  DRC      cells, area               hold buffers
@@ -39,6 +41,7 @@ run  commit         depth      stage reached  WNS (ps)  TNS (ps)  hold    overfl
 18   4d84505        5          sign-off run   +7.6      \-        +2.9    \-        0        156,483 placed            \-
 19   9e62dec        5          routed, GDS    -27.9     -56.3     +2.7    3         0        156,327 placed            8,967 tree, 5,934 route, 282 ECO
 20   a255627        5          sign-off run   +3.1      0.0       +3.6    0         0        155,655 placed            7,679 tree, 4,198 route, 148 ECO
+21   ff5f981        5          release run    +3.1      0.0       +3.6    \-        0        run 20's layout           run 20's, no new buffer
 ===  =============  =========  =============  ========  ========  ======  ========  =======  ========================  ========================
 
 Records:
@@ -91,7 +94,10 @@ Records:
   with the fanout limit and the slew margins.
 * r20_release.rst: the whole make signoff of the mended RTL from a clean
   clone, with the ECO route's setup round taking the slowest stage that has
-  a stronger master.
+  a stronger master; SIGNOFF FAIL on one routing marker and on record.
+* r21_drc_eco.rst: run 20's layout with the DRC ECO stage, which routes
+  again the net of run 20's routing marker, and sign-off again: SIGNOFF
+  PASS with the release bars.
 
 RTL changes after the freeze
 ============================
