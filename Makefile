@@ -8,7 +8,7 @@ CONFIG     := signoff/brisk_pkf.toml
 THREADS    ?= 8
 BUILD      := build
 
-.PHONY: all test cases model-test macro-libs function mutants coverage \
+.PHONY: all test cases model-test macro-libs function mutants coverage bench-faults \
         synth floorplan pdn place cts route-global route-repair route eco eco-route pdn-eco drc-eco finish gds views final handoff \
         abstract-cases grt image check floorplan-cases early signoff clean
 
@@ -40,6 +40,10 @@ mutants: macro-libs
 
 coverage: macro-libs
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff_coverage
+
+# One-line RTL faults that the top-level bench must catch
+bench-faults:
+	$(PYTHON) tests/bench_faults.py tests/cases/bench_faults.txt --work $(BUILD)/bench_faults
 
 # ----------------------------------------------------------------------
 # Physical flow

@@ -42,9 +42,21 @@ step macro_libs python3 flow/scripts/macro_libs.py --output build/macro_libs
 
 # Function, beside the flow: its simulations take about 8 minutes and
 # the quick placement about 14, so that together they take the longer.
+# The one-line RTL faults of tests/cases/bench_faults.txt, each caught by
+# the top-level bench, and the same check on a list whose line is left
+# unchanged, which must fail.
+bench_faults_bad_input() {
+    local output
+    output=$(python3 tests/bench_faults.py tests/cases/bench_faults_unchanged.txt \
+        --work build/bench_faults_bad 2>&1)
+    echo "$output" | tail -3
+    echo "$output" | grep -Eq '^FAIL 0 of 1 faults caught'
+}
 function_lane() {
     step function signoff_step "$LOG_DIR/function" --only lock,design,bench,coverage,mutants \
         --out build/signoff_function
+    step bench_faults python3 tests/bench_faults.py tests/cases/bench_faults.txt --work build/bench_faults
+    step bench_faults_bad_input bench_faults_bad_input
 }
 lane_start function function_lane
 

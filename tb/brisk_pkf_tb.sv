@@ -2202,11 +2202,73 @@ module brisk_pkf_tb;
 
   localparam int CUT_CHAIN = 8;
 
+  // A counter shows a port event within 16 cycles (interface, section 5.7).
+  localparam int COUNT_WINDOW  = 16;
+  localparam int FRAME_BUFFERS = 5;
+  localparam int RESET_LOW     = 8;
+
+  // Fills every frame buffer while the stream is stalled, then sends the
+  // first beats of a frame that reclaims the oldest one and drops its
+  // records. With fall_cycles >= 0, rst_n falls that many cycles after the
+  // reclaiming first beat and stays low for RESET_LOW cycles.
+  task automatic reclaim_then_reset(input int fall_cycles);
+    int started;
+    ready_mode = READY_LOW;
+    for (int frame = 0; frame < FRAME_BUFFERS; frame++)
+      send_frame(frame % case_frames);
+    started = frames_started;
+    fork
+      send_frame_shaped(FRAME_BUFFERS % case_frames, COUNT_WINDOW + RESET_LOW, -1, 1'b0, 0);
+      if (fall_cycles >= 0) begin
+        wait (frames_started == started + 1);
+        repeat (fall_cycles) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (RESET_LOW) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    send_idle(1);
+  endtask
+
+  // A core reset in each cycle of the counting window after a reclaim. The
+  // counters take their reset values at a core reset (interface, section 2),
+  // so a count still on its way when the reset comes must not show after it.
+  task automatic run_reclaim_resets();
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+    apb_read(ADDR_DROPS, drops_before, 1'b0);
+    reclaim_then_reset(-1);
+    wait_clk(COUNT_WINDOW);
+    apb_read(ADDR_DROPS, drops, 1'b0);
+    note($sformatf("DROPS 0x%08h before and 0x%08h after a reclaim under back-pressure, no reset",
+                   drops_before, drops));
+    if (drops[15:0] <= drops_before[15:0])
+      fail("no record was dropped by the reclaim that precedes the reset sweep");
+    for (int fall = 0; fall <= COUNT_WINDOW; fall++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_clk(RESET_LOW);
+      rst_n = 1'b1;
+      wait_pclk(6);
+      write_config(int'(case_params[1][7:0]), int'(case_params[2][7:0]), int'(case_params[4][1:0]),
+                   int'(case_params[3]));
+      reclaim_then_reset(fall);
+      wait_pclk(6);
+      cfg_bank = 0;
+      cfg_min_patch = 1;
+      cfg_k_clip = 'h30;
+      cfg_snr = 'h50;
+      check_totals($sformatf("rst_n falling %0d cycles after a reclaiming first beat", fall));
+    end
+    note($sformatf("rst_n swept over %0d cycles after a reclaiming first beat", COUNT_WINDOW + 1));
+    ready_mode = READY_ALWAYS;
+  endtask
+
   task automatic run_backpressure();
     logic [31:0] status;
     int          frames;
     int          room_before;
-    start_run(60_000);
+    start_run(100_000);
     configure_case("dense24", -1);
     strict_mode = 1'b0;
     check_latency = 1'b0;
@@ -2270,6 +2332,8 @@ module brisk_pkf_tb;
     send_idle(1);
     drain(4000, 300);
     check_totals("after the cut frames");
+
+    run_reclaim_resets();
   endtask
 
   // ----------------------------------------------------------------------
