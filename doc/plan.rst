@@ -908,7 +908,9 @@ run               purpose
                   mode, then ID and MAP reads with ``rst_n`` falling at every
                   phase of the 50 ns after the access phase begins
 ``backpressure``  long stream back-pressure with reclaim, drops and no-room discards,
-                  frames cut by the next one while the stream is stalled
+                  frames cut by the next one while the stream is stalled, then a
+                  core reset falling in each of the 17 cycles from a reclaiming
+                  first beat, with the counters read after each reset
 ``touch_ring``    a map in which rows just touch a ring
 ``workload``      16 frames back to back with 10 to 24 peaks each, prints
                   ``FIGURE frame_cycles`` and ``FIGURE latency_cycles`` and gives
@@ -916,9 +918,14 @@ run               purpose
 ================  ==================================================================
 
 The sustained rate must be at most 256 cycles per frame and the worst latency
-at most 1,280 cycles. The project's own scripts cover a scan shift simulation
-through every chain, a four-state simulation in which no control output is
-unknown after reset, the rule report, the SLVT share, clock skew and insertion
-delay, and the floorplan targets (utilization, keep-out, pin sides, macro
-orientation, chains and routing layers). All other checks belong to the
+at most 1,280 cycles. A reclaim's dropped records reach DROPS within the 16
+cycles that the interface description allows a counter (section 5.7), so a
+core reset in that window must still leave every counter at 0; the sweep in
+``backpressure`` checks this for the reclaim and for the frame count of the
+frame that ends just before it. The project's own scripts cover one-line RTL
+faults that the bench must catch (``tests/bench_faults.py``), a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, the rule report, the SLVT share, clock skew and
+insertion delay, and the floorplan targets (utilization, keep-out, pin sides,
+macro orientation, chains and routing layers). All other checks belong to the
 sign-off command. What was run, and each result, is in the run records.

@@ -83,11 +83,29 @@ Closed:
   because of a tool fault (tried again under signoff 1.6d, same fault), is mutated by the project's
   own check: 29 of 30 caught with each of draw seeds 1 and 2, and both survivors and two further
   hand-built mutants are shown equivalent (tests/unit/README.rst).
+- Counters through a core reset: the `backpressure` run lowers `rst_n` in each of the 17 cycles from
+  a first beat that reclaims a frame and drops its records (the 16 cycles in which a counter may
+  still be taking a port event, doc/interface.rst, section 5.7), and reads every counter after each
+  reset. `make bench-faults` (tests/bench_faults.py, also in CI) applies listed one-line RTL faults
+  to a copy of the RTL and runs the named bench run on each: with the reset of the sequencer's
+  dropped-record count removed, `backpressure` fails (DROPS reads 15 after a reset falling one cycle
+  after the reclaiming beat), and it passes on the unmodified RTL.
 - The outline fixed at RTL freeze at 325.134 x 271.080 um (88,137 um2), held by the floorplan check.
 - Full scan with 16 chains, ordered by clock-gate branch and leaf; the clock tree balanced by branch
   and at the SRAM clock pins, with the trunk from the clock port to the last gate on M6 and M7.
 
 Open (signoff/pending holds the rule report's rows):
+- Three more one-line faults of the same kind pass all twelve bench runs: the resets of the
+  sequencer's `count_malformed`, `count_no_room` and `count_beyond` removed, each tried alone on the
+  RTL of a255627, which is unchanged since. Each count is loaded in the cycle after its event, so a core reset falling in
+  that cycle would leave it to be added after the reset; no bench run places a reset there. (The
+  same fault on `count_frame` fails `backpressure`.)
+- The bench changed after run 21. Sign-off's bench, coverage and mutant checks pass with it, and
+  its gatesim check passes every run on the synthesized netlist of this commit's RTL (from three
+  random starts and from all ones), but gatesim has not been run with it on run 21's final netlist,
+  which this machine does not hold; sign-off fails that item for the missing database.
+  Sign-off's bench check notes that the twelve runs take about 53 s together, over the 40 s beyond
+  which it warns that gatesim and mutants slow down (46 s before the reset sweep).
 - Run 21 reuses run 20's databases up to the PDN ECO, so it is not a whole run from a clean checkout
   of its commit, and release 1.1 is not made from it. The DRC ECO stage's list names run 20's net and
   point; a whole run whose route differs leaves that entry alone, and its own markers would need a
@@ -177,7 +195,8 @@ The test command is `make test` (scripts/ci_test.sh), which CI runs through `.ci
 model's own tests, checks that the generated cases are current, tests the DEF rewrite before
 streaming, runs the detect front's own mutation check and shows it failing on a bench that checks
 nothing, writes the SRAM views that sign-off reads, runs `signoff run --only
-lock,design,bench,coverage,mutants`, takes the flow through a quick placement in build/ci_flow, runs
+lock,design,bench,coverage,mutants`, runs `make bench-faults`'s check and shows it failing on a list
+whose line is left unchanged, takes the flow through a quick placement in build/ci_flow, runs
 `signoff run --early` on that database, runs the floorplan check and shows it failing on seven bad
 inputs, and ends with a line `N passed, N failed`. The pytest step also tests the feed-point and SRAM
 view generators against bad inputs. CI aims at 20 minutes: a clean clone of 73c1274 took about 1,060 s
@@ -193,6 +212,7 @@ it; the quick placement leaves out the timing-driven passes, so its timing is no
 | `make function` | sign-off's lock, design and bench checks |
 | `make mutants` | sign-off's mutant check |
 | `make coverage` | sign-off's coverage check |
+| `make bench-faults` | the one-line RTL faults of tests/cases/bench_faults.txt, each of which a bench run must catch |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement under build/flow |
 | `make cts` | clock tree, balancing, scan chains, port buffers and repair |
 | `make route-global` | global route with the trunks on M6 and M7 |
