@@ -199,11 +199,12 @@ lock,design,bench,coverage,mutants`, runs `make bench-faults`'s check and shows 
 whose line is left unchanged, takes the flow through a quick placement in build/ci_flow, runs
 `signoff run --early` on that database, runs the floorplan check and shows it failing on seven bad
 inputs, and ends with a line `N passed, N failed`. The pytest step also tests the feed-point and SRAM
-view generators against bad inputs. CI aims at 20 minutes: a clean clone of 73c1274 took about 1,060 s
-with 4 threads (11 passed, 0 failed) while run 21's sign-off ran beside it, and one of 0dbb3ef about
-1,520 s beside run 20's final stage and sign-off. The
-simulations (about 9 minutes) and the quick placement (about 14) run side by side and take most of
-it; the quick placement leaves out the timing-driven passes, so its timing is not the flow's.
+view generators against bad inputs. A clean clone of 6f984ad took about 2,080 s with 4 threads (13
+passed, 0 failed) with nothing else running; one of 73c1274, before the reset sweep and the fault
+check, took about 1,060 s. The simulations (sign-off's function checks 978 s, of which the mutant
+check 975 s, then the fault check and its bad input about 110 s each) and the quick placement
+(1,468 s) run side by side and take most of it; the quick placement leaves out the timing-driven
+passes, so its timing is not the flow's.
 
 | command | what it does |
 |---|---|
