@@ -201,8 +201,8 @@ whose line is left unchanged, takes the flow through a quick placement in build/
 inputs, and ends with a line `N passed, N failed`. The pytest step also tests the feed-point and SRAM
 view generators against bad inputs. A clean clone of 6f984ad took about 2,080 s with 4 threads (13
 passed, 0 failed) with nothing else running; one of 73c1274, before the reset sweep and the fault
-check, took about 1,060 s. The simulations (sign-off's function checks 978 s, of which the mutant
-check 975 s, then the fault check and its bad input about 110 s each) and the quick placement
+check, took about 1,060 s. The simulations (sign-off's function checks 978 s, the longest of them the
+mutant check at 975 s, then the fault check and its bad input about 110 s each) and the quick placement
 (1,468 s) run side by side and take most of it; the quick placement leaves out the timing-driven
 passes, so its timing is not the flow's.
 
